@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second reading of the plan added three cases (S1 to
+S3). Each row below gives the failing case, the fix that went into the
+specification and the testbench run or flow run that covers it. Runs named
+``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile ``s`` runs ``s`` cycles after tile 0 and results move one tile a
+       cycle, so tile 0's result for position ``p`` reaches tile ``s`` in the
+       cycle in which tile ``s`` inserts its own. Three results in four are
+       lost.
+     - serious
+     - Tile ``s`` holds its own results ``s`` cycles, so the four results of a
+       position leave tile 3 in four different cycles.
+     - RTL assertion in ``srp_tile`` that the west input is empty in every
+       inserted slot; ``test=tiles`` and ``test=workload`` with known,
+       different powers in the four tiles, checked against the model.
+   * - R2
+     - A window arriving right after another waits about 14,300 cycles for
+       steering, so its latency is about 30,800 cycles against 16,456.
+     - serious
+     - The last sample of the next window is held until its steering can
+       follow the previous one without a gap.
+     - ``test=workload`` (back-to-back windows) prints the latency of every
+       window, and the locked goal holds the spread to zero.
+   * - R3
+     - With a conditioner depth of 24 cycles, four writes of channel 31 fall
+       inside the 16 reads of bin 0 on a single-port macro.
+     - serious
+     - Steering starts a fixed number of cycles after the last sample, once
+       its word is written.
+     - ``test=gaps`` (last sample after a burst and after long gaps) and the
+       RTL assertion in ``srp_cond`` that no macro is read and written in one
+       cycle.
+   * - R4
+     - The platform's fakeram models OR each write into the old word, so March
+       C- fails on all nine macros and every second window is wrong.
+     - serious
+     - Every simulation uses the project's own overwriting models of the three
+       fakerams.
+     - ``test=bist`` passes, ``test=bist_fault`` reports exactly the planted
+       macro, and every run with two or more windows checks both reports.
+   * - R5
+     - With ``out_ready`` low for five window periods, report 5 is produced on
+       schedule and the four-entry queue overflows.
+     - serious
+     - A window's first sample is taken only while fewer than three windows
+       are outstanding.
+     - ``test=backpressure``: every window reported once and in order, and
+       the input seen held.
+   * - R6
+     - An error one cycle before a window report is due goes out first, so the
+       latency spread becomes one cycle.
+     - serious
+     - Window reports leave in their fixed cycle, and an error report waits in
+       its own register.
+     - ``test=errors`` puts an error a few cycles before a report is due; the
+       zero-spread goal.
+   * - R7
+     - At the plan's widths the row of partitions needs about 410 um on a
+       373 um die, because the 52% sizing counted the band and channels.
+     - serious
+     - The die is sized bottom up, with 52% in each partition's core and in
+       the top's regions.
+     - The CI floorplan check of each level's utilization.
+   * - R8
+     - ``in_ready`` stays high for the synchronizer and pipeline cycles after
+       ``rst_n`` falls, so samples are taken into logic that is being reset.
+     - minor
+     - Both ports close from the synchronized reset before the logic behind
+       them is reset (see S2).
+     - ``test=reset``: reset in mid-traffic, at the minimum length, and a
+       beat in the first cycle after reset.
+   * - R9
+     - The fakerams need 50 ps of hold on every input at every corner, more
+       than a flop's clock-to-output at the fast corner.
+     - minor
+     - Each macro is clocked about 60 ps ahead of its interface registers.
+     - Fast-corner hold in sign-off at every level and in the flat timing
+       script.
+   * - R10
+     - With equal maxima at candidates 1 and 64, candidate 64 arrives first
+       and a strictly-greater test keeps it.
+     - minor
+     - The running maximum is also replaced on equal power with a lower index.
+     - ``test=tiles`` with equal maxima in two tiles.
+   * - R11
+     - The latency table left out the slot delay and the register stages at
+       the tile edges.
+     - minor
+     - One register stage a tile hop, and the table rebuilt.
+     - The latency figure of every run.
+   * - S1
+     - The last sample of window 5 is lost. Channel 0, bin 0 of window 6 then
+       abandons window 5, and a literal reading drops it and waits for
+       another (0, 0), so window 6 is lost without any report.
+     - serious
+     - An offending sample that is itself (0, 0) starts the next window.
+     - ``test=errors``, with a window whose last sample is missing followed by
+       a complete window.
+   * - S2
+     - ``rst_n`` is asynchronous, and forcing ``in_ready`` and ``out_valid``
+       low from it directly can change them inside a neighbour's setup window.
+     - serious
+     - Both ports come from registers closed by the synchronized reset, and
+       the logic behind them is reset at least a cycle later.
+     - ``test=reset`` checks the port timing of the interface document;
+       sign-off timing and crossings.
+   * - S3
+     - Writing only word 1 of row 9 and then a whole row 12 either writes row
+       12 with a stale word or loses the change to row 9.
+     - serious
+     - A row is written once all four of its words have arrived, in any
+       order, and a word for another row discards the staged words.
+     - ``test=config`` with a partial row followed by a whole row in another
+       word order.
+
+Two points were raised without a failing case and are settled in the
+specification. A configuration packet inside a window is a sequence error
+checked before the configuration hold, so the stream cannot deadlock. The
+delay tables must be written again after a BIST run.

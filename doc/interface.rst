@@ -1,0 +1,492 @@
+Mackenzie-SRP interface
+=======================
+
+Mackenzie-SRP takes one window of spectrum at a time (32 fiber channels by 64
+complex bins), steers it to 256 candidate sources and reports the strongest
+one, refined between grid points. Everything in this document is what can be
+seen at the ports, so a testbench can be written from it alone. The block has
+one clock, ``clk``, at 889 ps. All signals are sampled on its rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset, active low, asynchronous at the pin
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - scan test mode, static, 0 in normal operation
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in normal operation
+   * - ``bist_mode``
+     - in
+     - 1
+     - south
+     - run memory BIST after reset, static
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - input beat present
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - input beat taken when ``in_valid`` and ``in_ready`` are high
+   * - ``in_config``
+     - in
+     - 1
+     - west
+     - high for a configuration packet, low for a sample
+   * - ``in_data``
+     - in
+     - 32
+     - west
+     - sample (I in 31:16, Q in 15:0, two's complement) or configuration data
+   * - ``in_channel``
+     - in
+     - 5
+     - west
+     - sample channel, or configuration address field
+   * - ``in_bin``
+     - in
+     - 6
+     - west
+     - sample bin, or configuration address field
+   * - ``in_window``
+     - in
+     - 8
+     - west
+     - sample window tag, or configuration register select
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - report present
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - report taken when ``out_valid`` and ``out_ready`` are high
+   * - ``out_data``
+     - out
+     - 64
+     - east
+     - window report, error report or BIST status
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - scan chain inputs, used only with ``test_mode`` high
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - scan chain outputs
+
+Both streams follow the usual valid/ready rule. A beat is transferred in a
+cycle where valid and ready are both high. ``out_valid`` never falls and
+``out_data`` never changes while a report waits for ``out_ready``. The source
+on the west side may raise or drop ``in_valid`` at any time, and ``in_ready``
+may fall while ``in_valid`` is high. Both ``in_ready`` and ``out_valid`` come
+straight from registers.
+
+Windows
+-------
+
+A window is 2,048 samples with one window tag, sent in channel-major order:
+channel 0 bins 0 to 63, then channel 1 bins 0 to 63, and so on to channel 31
+bin 63. Gaps between samples are allowed anywhere. The first sample of a
+window is (channel 0, bin 0) and the last is (channel 31, bin 63).
+
+For each window the block forms
+
+.. code-block:: text
+
+   beam(c, b)  = sum over ch of  X[ch][b] * W(c, ch, b)
+   power(c)    = sum over b of   |beam(c, b)|^2
+
+for the 256 candidates ``c = 64 * s + p`` (wave speed ``s`` 0 to 3, position
+``p`` 0 to 63). ``X`` is the conditioned sample and ``W`` the phasor of the
+delay ``D[c][ch]`` at bin ``b``. The arithmetic is exact and is given below,
+so every report can be predicted bit for bit.
+
+Conditioning
+~~~~~~~~~~~~
+
+Each sample ``x = (xI, xQ)`` is rotated by its channel's phase coefficient
+``k = (kI, kQ)``:
+
+.. code-block:: text
+
+   pI = xI * kI - xQ * kQ        (33-bit signed, exact)
+   pQ = xI * kQ + xQ * kI
+
+If ``pI`` and ``pQ`` are both zero the conditioned sample is (0, 0).
+Otherwise its angle is measured by a 14-step CORDIC in vectoring mode and
+replaced by a unit phasor of 8-bit I/Q:
+
+.. code-block:: text
+
+   if pI < 0:  u = -pI, v = -pQ, z = 32768
+   else:       u =  pI, v =  pQ, z = 0
+   for i in 0 .. 13:
+       if v >= 0:  u, v, z = u + (v >> i), v - (u >> i), z + A[i]
+       else:       u, v, z = u - (v >> i), v + (u >> i), z - A[i]
+   z = z mod 65536
+   X = (COS[z >> 6], SIN[z >> 6])
+
+``>>`` is an arithmetic shift (it rounds toward minus infinity), and the
+right-hand sides use the values from before the step. ``A`` is
+``round(65536 * atan(2^-i) / (2 * pi))``:
+
+.. code-block:: text
+
+   A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+``u`` stays below 2^33, so 35-bit signed registers hold it with margin.
+
+Phasor table
+~~~~~~~~~~~~
+
+Phases are 16-bit fractions of a turn. The phasor of phase ``z`` uses its top
+ten bits ``n = z >> 6`` and a quarter-wave table of 256 entries, each at the
+centre of its step:
+
+.. code-block:: text
+
+   S[j] = round(127 * sin(2 * pi * (j + 0.5) / 1024)),  j = 0 .. 255
+   SIN[n]: quadrant q = n[9:8], j = n[7:0]
+       q = 0: S[j]    q = 1: S[255 - j]    q = 2: -S[j]    q = 3: -S[255 - j]
+   COS[n] = SIN[(n + 256) mod 1024]
+
+``round`` is to the nearest integer, halves away from zero. The table never
+gives -128, so every conditioned sample and phasor lies in [-127, 127].
+``S[0]`` is 0 and ``S[255]`` is 127, so ``COS[0]`` is 127 and ``SIN[0]`` is 0.
+
+Steering
+~~~~~~~~
+
+With the bin base ``K`` (a configuration register), the phasor of candidate
+``c``, channel ``ch`` and bin ``b`` is
+
+.. code-block:: text
+
+   phase = (D[c][ch] * ((K + b) mod 65536)) mod 65536
+   W = (COS[phase >> 6], SIN[phase >> 6])
+
+and the complex product ``X * W`` is ``(xI*wI - xQ*wQ, xI*wQ + xQ*wI)``.
+``beam`` is exact in 21-bit signed I and Q, ``|beam|^2 = I^2 + Q^2`` is exact
+in 41 bits and ``power(c)`` is exact in 47 bits. The power kept for the
+report is
+
+.. code-block:: text
+
+   P[c] = min(2^32 - 1, (power(c) + 2^14) >> 15)
+
+Peak and refinement
+~~~~~~~~~~~~~~~~~~~
+
+The peak ``k`` is the candidate with the largest ``P``. On a tie the lowest
+index wins. With ``p = k mod 64``:
+
+- If ``p`` is 0 or 63, the offset is 0 and the flag is set.
+- Otherwise ``a = P[k] - P[k-1]`` and ``b = P[k] - P[k+1]``, both at least 0.
+  If ``a + b`` is 0 the offset is 0 and the flag is set.
+- Otherwise the offset is ``128 * (a - b) / (a + b)`` truncated toward zero,
+  an integer in [-128, 128] and the flag is clear.
+
+The offset is in units of 1/256 of a grid step, positive toward ``p + 1``. It
+equals ``256 * (P[k-1] - P[k+1]) / (2 * (P[k-1] - 2 P[k] + P[k+1]))``, the
+three-point parabolic fit.
+
+Reports
+-------
+
+``out_data[63:62]`` gives the kind of report.
+
+.. list-table:: Window report (kind 01)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 2'b01
+   * - 61:54
+     - window tag
+   * - 53:46
+     - peak candidate ``k`` (wave speed in 53:52, position in 51:46)
+   * - 45:37
+     - offset, 9-bit two's complement
+   * - 36
+     - flag: offset forced to zero (edge position or zero curvature)
+   * - 35:32
+     - errors lost, saturating at 15, cleared once reported
+   * - 31:0
+     - peak power ``P[k]``
+
+.. list-table:: Error report (kind 10)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 2'b10
+   * - 61:54
+     - window tag of the abandoned window
+   * - 53:52
+     - cause: 1 sample out of order, 2 window tag changed, 3 configuration
+       packet inside a window
+   * - 51:47
+     - channel of the offending beat (``in_channel``)
+   * - 46:41
+     - bin of the offending beat (``in_bin``)
+   * - 40:33
+     - window field of the offending beat (``in_window``)
+   * - 32:4
+     - zero
+   * - 3:0
+     - errors lost, saturating at 15, cleared once reported
+
+.. list-table:: BIST status (kind 11)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 2'b11
+   * - 61:9
+     - zero
+   * - 8:0
+     - one fail bit for each macro, 1 for a failed macro
+
+The fail bits are in this order: 0 and 1 the conditioner's first bank (even
+and odd channels), 2 and 3 its second bank, 4 to 7 the delay tables of wave
+speeds 0 to 3, and 8 the power map.
+
+Reports leave in this order. Window reports leave in window order, each in a
+fixed cycle after its window's last sample, while ``out_ready`` is high. An
+error report waits in a register of its own and leaves in a cycle in which no
+window report is ready to go. If a second error is found while one waits,
+only the count of lost errors is raised. That count travels with the next
+report of either kind and is then cleared.
+
+Latency and rate
+----------------
+
+The latency is counted from the cycle in which a window's last sample is
+transferred to the first cycle in which its report is on ``out_data`` with
+``out_valid`` high. While ``out_ready`` is high it is exactly the same for
+every window, and at most 16,480 cycles. The design gives the figure that
+the testbench prints as ``latency_cycles``.
+
+The block steers one window in 16,384 cycles. Samples are taken at up to one a
+cycle, so a window can arrive in 2,048 cycles, and the block accepts the next
+window while the previous one is steered. The last sample of a window is
+taken no earlier than 16,384 cycles after the last sample of the window before
+it, so the reports of back-to-back windows come exactly 16,384 cycles apart.
+``in_ready`` is low while a last sample would be too early.
+
+Back-pressure
+-------------
+
+A window's first sample is taken only while fewer than three windows are
+outstanding. A window is outstanding from the transfer of its first sample
+until its report has been transferred on the east port, or until it is
+abandoned. The output queue has four entries, so a long stall of
+``out_ready`` holds the input and never loses a report. While ``out_ready`` is
+low the reports wait in the queue in order, and once it rises they leave one
+a cycle. Only the fixed latency depends on ``out_ready`` being high.
+
+Sequence errors
+---------------
+
+The block checks every beat against the order above. The check runs first on
+every beat, including configuration packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Beat
+     - Outcome
+   * - waiting
+     - sample (0, 0), any tag
+     - a new window starts with this tag
+   * - waiting
+     - any other sample
+     - discarded, no report
+   * - waiting
+     - configuration packet
+     - handled as a configuration packet
+   * - in a window
+     - the next sample in order, same tag
+     - taken into the window
+   * - in a window
+     - sample with another tag
+     - window abandoned, error cause 2
+   * - in a window
+     - sample out of order, same tag
+     - window abandoned, error cause 1
+   * - in a window
+     - configuration packet
+     - window abandoned, error cause 3, then handled as a configuration packet
+
+A sample that abandons a window and is itself (0, 0) starts the next window,
+under the usual rule for a first sample. So a window whose last samples were
+lost costs one error report, and the window after it is still processed. Any
+other offending sample is discarded. An abandoned window gives no window
+report, and its samples are never steered.
+
+Configuration
+-------------
+
+A configuration packet has ``in_config`` high. ``in_window`` selects the
+register and ``in_channel`` and ``in_bin`` address it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_window``
+     - Register
+     - Address
+     - ``in_data``
+     - After reset
+   * - 0x00
+     - phase coefficient of channel ``in_channel``
+     - channel
+     - kI in 31:16, kQ in 15:0, two's complement
+     - (32767, 0)
+   * - 0x01
+     - bin base ``K``
+     - none
+     - ``K`` in 15:0, 31:16 ignored
+     - 0
+   * - 0x04 to 0x07
+     - delays of wave speed ``in_window[1:0]``
+     - position ``in_bin``, channels ``in_channel`` with bit 0 cleared and set
+     - delay of the odd channel in 31:16, of the even channel in 15:0
+     - not cleared
+   * - other
+     - none
+     - none
+     - ignored
+     - none
+
+A configuration packet is held (``in_ready`` low) until 16,512 cycles have
+passed since the last sample of the latest window that was taken before it.
+Every window before the packet has then finished steering, so the packet
+applies exactly to the windows that follow it.
+
+The delay table keeps each position's 32 delays as four rows of eight. A row
+holds channels ``8g`` to ``8g + 7`` of one position and takes four delay
+packets, for channel pairs ``4g`` to ``4g + 3``. The block stages the words of
+one row and writes the row once all four words have arrived, in any order. A
+second word for the same pair replaces the staged one. A word for another row
+discards the staged words and starts staging that row. So a row is only ever
+written whole, and a partial update changes nothing. The delay tables are not
+cleared by reset, and a BIST run leaves test patterns in them, so they must be
+written after power-up and after BIST.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin and is synchronized inside. It must stay
+low for at least 4 cycles of ``clk``. From at most 3 cycles after ``rst_n``
+falls, ``in_ready`` and ``out_valid`` are low, and every beat or report in
+flight is dropped. The logic behind the ports is reset after the ports are
+closed, and the ports open only once all of it has left reset, so no port
+takes a transfer while the logic behind it is in reset.
+
+The timing is counted in rising edges of ``clk``. Take the first edge at which
+``rst_n`` is sampled low as edge 0. ``in_ready`` and ``out_valid`` are low
+after edge 3 at the latest. Take the first edge at which ``rst_n`` is sampled
+high again as edge 0. ``in_ready`` stays low through edge 7 and is high after
+edge 8 (unless a rule below holds it), so the first beat can be taken at edge
+9, and it is taken normally. With ``bist_mode`` high, edge 0 of the release is
+also where ``bist_cycles`` is counted from.
+
+Reset clears every control state and the configuration registers, which
+return to the values in the table above. It does not clear the memories.
+After reset the block waits for a window's first sample.
+
+Memory BIST
+-----------
+
+With ``bist_mode`` high the block runs March C- on all nine memories after
+reset and sends one BIST status report. No sample or configuration packet is
+taken while ``bist_mode`` is high. The run takes under 12,000 cycles from
+``rst_n`` rising to the status report, whose time the testbench prints as
+``bist_cycles``. ``bist_mode`` may change only while ``rst_n`` is low.
+
+March C- is the sequence ``up(w0)``, ``up(r0, w1)``, ``up(r1, w0)``,
+``down(r0, w1)``, ``down(r1, w0)``, ``up(r0)`` over addresses 0 to 255, where
+0 and 1 are all-zero and all-one words. Every memory has 256 words, so all
+nine run the same 2,560 operations in step.
+
+Scan
+----
+
+With ``test_mode`` and ``scan_en`` high, the 16 scan chains shift from
+``scan_in`` to ``scan_out`` at up to 100 MHz. Each chain holds at most 3,000
+flip-flops. The chain lengths and the order of their bits are given in the
+BIST and scan note.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - delay table
+     - delay row write and steering read
+     - cannot meet, since a configuration packet waits until steering of
+       earlier windows is done and the next window's steering starts after it
+   * - delay staging
+     - two words for the same pair
+     - the later one is kept
+   * - delay staging
+     - words for different rows
+     - the staged words are discarded and the new row is staged
+   * - phase coefficient
+     - coefficient write and a sample of the same channel
+     - cannot meet, for the reason above
+   * - corner-turn memory
+     - sample write and steering read
+     - cannot meet, since a window is written into one bank while the other
+       is read, and steering of a bank starts after its last write
+   * - power map
+     - result write and neighbour read
+     - cannot meet, since the reads end long before the next window's results
+   * - east port
+     - window report and error report ready together
+     - the window report goes first
+   * - error register
+     - a second error while one waits
+     - only the lost-error count rises
+   * - input
+     - configuration packet and the window before it
+     - the packet waits, as above

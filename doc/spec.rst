@@ -1,0 +1,492 @@
+Mackenzie-SRP specification
+===========================
+
+Mackenzie-SRP is the steered-response-power source localizer of a distributed
+acoustic sensing processor. It takes one window of spectrum (32 adjacent fiber
+channels by 64 complex bins), tests it against 256 candidate sources (64
+positions by 4 wave speeds) and reports the strongest one, with its position
+refined between grid points. It runs on one clock, ``clk``, at 889 ps in ASAP7
+at the slow corner (SS, 0.63 V, 100 C). Data enters on the west edge and
+reports leave on the east edge, and the latency from a window's last sample
+to its report is fixed.
+
+What is seen at the ports, with the exact arithmetic, is in the interface
+document ("Mackenzie-SRP interface"). This document describes how the block
+is built: its levels, the units in each, the interfaces between partitions,
+the schedule, the floorplan, the clocking and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - top
+     - ``srp_top``
+     - 1
+     - 11,000 of its own
+     - ``fakeram7_256x32`` (power map)
+   * - conditioner
+     - ``srp_cond``
+     - ``u_cond``
+     - 19,000
+     - 4 x ``fakeram_256x64`` (corner turn)
+   * - steering tile
+     - ``srp_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - 24,000 each
+     - ``fakeram_256x128`` (delay table)
+
+The tile is hardened once and placed four times. Tile ``s`` owns wave speed
+``s`` and positions 0 to 63, so its candidates are ``64 * s + p``. It learns
+``s`` from its ``tile_id`` input, which the top ties off. The number of
+multiply lanes in a tile is ``LANES`` in the package ``srp_pkg``. It is 4, and
+each lane handles two channels a cycle, so one (candidate, bin) takes four
+cycles and a window takes 64 x 64 x 4 = 16,384 cycles. The locked latency of
+16,480 cycles leaves no room for fewer lanes (two lanes would need 32,768
+cycles of steering), so ``LANES`` stays at 4.
+
+Data flow
+---------
+
+The input stream is registered in a two-entry skid buffer in the top's west
+region. A stream checker there enforces the window order of the interface
+document and sends in-order samples of live windows to the conditioner. The
+configuration decoder turns configuration packets into typed writes on the
+``cf_`` chain, and the BIST controller sends March C- commands on the ``bi_``
+chain. The reset synchronizer sits in the south band.
+
+The conditioner rotates each sample by its channel's phase coefficient,
+measures its angle with a pipelined CORDIC, looks up the unit phasor and
+writes it into the corner-turn memory. The memory has two banks of two
+``fakeram_256x64``. A word holds four consecutive bins of one channel, with
+bin ``4m + i`` in bits ``16i + 15`` to ``16i`` (I in the upper byte), even channels go to the first macro of a bank and
+odd channels to the second, and the address of channel ``ch`` and bins ``4m``
+to ``4m + 3`` is ``16 * (ch >> 1) + m``. The writer gathers four samples and
+writes one word every four cycles. A window is written into one bank while
+the other is steered, and the banks swap at each complete window.
+
+The steering sequencer in the conditioner reads a bank bin by bin. Each read
+gives both macros of the bank at one address, and the broadcast word keeps the
+bin that is needed, for one channel pair. One bin is 16 words. The tiles sit
+in a row from west to east and every tile registers its west inputs next to
+its pins and forwards that register east through buffers only. So the
+broadcast, the configuration writes and the BIST commands move one tile a
+cycle, and tile ``s`` runs ``s`` cycles after tile 0.
+
+Each tile keeps the current bin's 32 samples and preloads the next bin in a
+second register. Each cycle it reads one row of its delay table (eight 16-bit
+delays of one candidate), eight phasor generators turn delay and bin into
+cosine and sine, and four lanes of two complex multipliers form the products.
+An adder tree and a four-cycle accumulation give ``beam(c, b)``, whose power
+is added into the candidate's accumulator. The loop order is bin, then
+candidate, then channel group, so the 64 accumulators form a ring that
+advances once per candidate and needs no read multiplexer.
+
+During the last bin each tile's 64 final powers are rounded to 32 bits and
+leave on the power return chain (``pw_``), which carries one result a cycle.
+Tile ``s`` holds each of its results ``s`` cycles before it inserts it, so the
+four tiles use four different slots. In the top's east region the results are
+written to the power map at their candidate index, in the order 0, 64, 128,
+192, 1, 65 and so on, and the peak search keeps the running maximum. After
+the last result the two neighbours of the peak are read back, the parabolic
+offset is computed by a fixed-latency divider, and the report formatter
+queues the window report.
+
+Partition interfaces
+--------------------
+
+Every partition input is captured in a register next to its pin, and every
+partition output comes from a register through buffers only. So every path
+between partitions runs from register to register across one channel. West
+ports end in ``_in`` and east ports in ``_out``. The static controls
+(``test_mode``, ``scan_en``, ``bist_mode``) and ``tile_id`` are the
+exception, because case analysis and scan need them unregistered.
+
+Common ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock, pin at the middle of the south edge
+   * - ``rst``
+     - in
+     - 1
+     - south
+     - synchronous reset, active high, from the top's reset pipeline
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static, test enable of every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - ``bist_mode``
+     - in
+     - 1
+     - south
+     - static, selects the BIST commands at every memory collar
+
+Chain ports
+~~~~~~~~~~~
+
+The chains have the same fields at every partition that carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``bc_valid``
+     - 1
+     - broadcast word present
+   * - ``bc_pair``
+     - 4
+     - channel pair of the word (channels ``2 * pair`` and ``2 * pair + 1``)
+   * - ``bc_data``
+     - 32
+     - even channel in 15:0, odd channel in 31:16, each I in the upper byte
+       and Q in the lower byte
+   * - ``bc_start``
+     - 1
+     - one-cycle pulse that starts the steering of a window
+   * - ``cf_valid``
+     - 1
+     - configuration write present
+   * - ``cf_kind``
+     - 2
+     - 0 phase coefficient, 1 bin base, 2 delay word
+   * - ``cf_index``
+     - 12
+     - coefficient: channel in 4:0; delay word: wave speed in 11:10, position
+       in 9:4, channel pair in 3:0
+   * - ``cf_data``
+     - 32
+     - coefficient {kI, kQ}; bin base in 15:0; delay word {odd, even}
+   * - ``bi_valid``
+     - 1
+     - BIST command present
+   * - ``bi_write``
+     - 1
+     - 1 write, 0 read and compare
+   * - ``bi_addr``
+     - 8
+     - word address
+   * - ``bi_value``
+     - 1
+     - background, the word is all ones when 1
+   * - ``bs_fail``
+     - 9
+     - sticky fail bits, in the order of the BIST status report
+   * - ``pw_valid``
+     - 1
+     - result present
+   * - ``pw_candidate``
+     - 8
+     - candidate index ``64 * s + p``
+   * - ``pw_power``
+     - 32
+     - ``P[c]`` of the interface document
+
+A port name is the field name with ``_in`` or ``_out`` added, for example
+``bc_data_in`` and ``bc_data_out``.
+
+``srp_cond``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - common ports
+     -
+     -
+     - south
+     -
+   * - ``smp_valid_in``
+     - in
+     - 1
+     - west
+     - sample present (in order, of a live window)
+   * - ``smp_data_in``
+     - in
+     - 32
+     - west
+     - I in 31:16, Q in 15:0
+   * - ``smp_channel_in``, ``smp_bin_in``
+     - in
+     - 5, 6
+     - west
+     - sample tags
+   * - ``smp_last_in``
+     - in
+     - 1
+     - west
+     - high with the last sample of a complete window
+   * - ``cf_*_in``
+     - in
+     -
+     - west
+     - configuration chain
+   * - ``bi_*_in``
+     - in
+     -
+     - west
+     - BIST commands
+   * - ``scan_in``
+     - in
+     - 2
+     - west
+     - scan chain inputs
+   * - ``bc_*_out``
+     - out
+     -
+     - east
+     - broadcast
+   * - ``cf_*_out``, ``bi_*_out``
+     - out
+     -
+     - east
+     - the chains, forwarded
+   * - ``bs_fail_out``
+     - out
+     - 9
+     - east
+     - own fail bits in 3:0, zero elsewhere
+   * - ``scan_out``
+     - out
+     - 2
+     - east
+     - scan chain outputs
+
+The conditioner takes phase coefficients (``cf_kind`` 0) and forwards every
+configuration write unchanged.
+
+``srp_tile``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - common ports
+     -
+     -
+     - south
+     -
+   * - ``tile_id``
+     - in
+     - 2
+     - south
+     - wave speed of this tile, tied off at the top
+   * - ``bc_*_in``, ``cf_*_in``, ``bi_*_in``, ``bs_fail_in``, ``pw_*_in``
+     - in
+     -
+     - west
+     - chains from the west neighbour
+   * - ``scan_in``
+     - in
+     - 3
+     - west
+     - scan chain inputs
+   * - ``bc_*_out``, ``cf_*_out``, ``bi_*_out``, ``bs_fail_out``, ``pw_*_out``
+     - out
+     -
+     - east
+     - chains to the east neighbour
+   * - ``scan_out``
+     - out
+     - 3
+     - east
+     - scan chain outputs
+
+``bs_fail_out`` is the registered ``bs_fail_in`` with the tile's own fail bit
+ORed into bit ``4 + tile_id``. The top ties tile 0's ``pw_*_in`` to zero and
+feeds its ``bs_fail_in`` from the conditioner. Tile 3's ``cf_*_out`` are not
+used.
+
+Steering schedule
+-----------------
+
+Cycles are counted at each tile's west pins, so tile ``s`` sees the same
+sequence ``s`` cycles after tile 0. Let ``S`` be the cycle in which
+``bc_start_in`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - At the tile's west pins
+   * - ``S - 16`` to ``S - 1``
+     - the 16 words of bin 0, one a cycle, pairs 0 to 15
+   * - ``S``
+     - ``bc_start_in`` high
+   * - ``S + 256 * (b - 1) + 16`` to ``S + 256 * (b - 1) + 31``
+     - the 16 words of bin ``b``, for ``b`` = 1 to 63
+   * - ``S + 16,384``
+     - earliest ``bc_start_in`` of the next window
+
+A valid word is written into slot ``bc_pair_in`` of the preload register. The
+tile copies the preload register into the current register in cycle ``S`` and
+in every 256th cycle after it, 63 more times, and the ``b``-th copy holds bin
+``b``. Within bin ``b`` the tile reads the delay rows in the order
+``4 * p + g`` (position ``p``, channel group ``g`` of channels ``8g`` to
+``8g + 7``), one a cycle. A new ``bc_start_in`` may come exactly 16,384 cycles
+after the previous one, and the tile then starts the next window with no gap.
+
+The delay table row ``4 * p + g`` holds the delay of channel ``8g + j`` in
+bits ``16j + 15`` to ``16j``. A delay word for channel pair ``q`` goes to row
+``4 * p + (q >> 2)``, bits ``32 * (q mod 4) + 31`` to ``32 * (q mod 4)``.
+
+The tile puts its result for position ``p`` on ``pw_*_out`` in cycle
+``S + R + 4p + tile_id``, where ``R`` is fixed by the tile's pipeline. With
+``S_0`` the start at tile 0, tile ``s`` starts at ``S_0 + s`` and puts its own
+result out at ``S_0 + R + 4p + 2s``, and a result from an earlier tile ``j``
+leaves tile ``s`` at ``S_0 + R + 4p + j + s``. At tile 3 the four results of
+position ``p`` leave at offsets 3, 4, 5 and 6, so no two results ever meet in
+one slot. The tile's
+``pw`` output register takes the tile's own result in its slot and the west
+input otherwise, and an RTL assertion checks that the west input is empty in
+every slot that the tile takes.
+
+Conditioner schedule
+--------------------
+
+The conditioner starts steering a fixed number of cycles after the last
+sample of a window arrives on ``smp_last_in``. That number covers its
+pipeline up to the last corner-turn write, so the first read of a bank always
+comes after its last write, whatever gaps the input had. The top makes sure
+that the last samples of two windows are at least 16,384 cycles apart, so a
+window's steering never starts before the previous one ends. An RTL assertion
+in the conditioner checks that no macro is read and written in one cycle.
+
+Memory collars
+--------------
+
+Every macro stands behind the collar ``srp_ram_collar``. Its address, write
+data and controls come from a register next to the macro pins, and the D
+input of that register selects the BIST command when ``bist_mode`` is high.
+The read data goes straight to the owner's first register. In BIST a read is
+compared with the background word one cycle after the macro has clocked it,
+and a mismatch sets a sticky fail bit. The collar instances are named
+``u_ram_*`` and their macro ``u_macro``, so the power map is
+``u_ram_map.u_macro`` and a tile's delay table ``u_ram_delay.u_macro``.
+
+Numerics
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Reason
+   * - input sample
+     - 16-bit signed I and Q
+     - interface
+   * - phase coefficient
+     - 16-bit signed I and Q, identity (32767, 0)
+     - full-range coefficient, rounded
+   * - rotated sample
+     - 33-bit signed I and Q
+     - exact product of two 16-bit complex values
+   * - CORDIC vector
+     - 35-bit signed
+     - the CORDIC gain of 1.65 on a magnitude below 2^32
+   * - conditioned sample, phasor
+     - 8-bit signed I and Q in [-127, 127]
+     - symmetric table, so -128 never appears
+   * - phase
+     - 16-bit, a turn is 65,536
+     - wraps by design
+   * - product (one channel)
+     - 17-bit signed
+     - 2 x 127 x 127 < 2^15
+   * - beam (32 channels)
+     - 21-bit signed
+     - 32 x 32,258 < 2^20
+   * - beam power
+     - 41-bit unsigned
+     - sum of two squares
+   * - accumulated power
+     - 47-bit unsigned
+     - 64 bins of growth
+   * - power map entry
+     - 32-bit unsigned
+     - rounded, then saturated
+
+These follow the rules of the reference documents. Registers are sized for
+growth ("Fixed vs floating point representation", section "Fixed-point
+representation introduction", and the thread "about negative in numeric_std
+package"), the most negative code never appears, and coefficients are scaled
+to full range and rounded ("Fixed-point representation of an FIR
+coefficient").
+
+Reset
+-----
+
+``rst_n`` goes through a two-flop synchronizer in the south band. The
+synchronized reset closes ``in_ready`` and ``out_valid`` at once and then runs
+through a fixed number of pipeline registers into the top's logic and into
+each partition's ``rst`` pin, where it is registered again. On release the
+ports open one cycle after the last of these registers has released, which
+the interface document gives as edge 8. The minimum reset length of 4 cycles
+covers the synchronizer (a pulse of two cycles always reaches its output)
+with margin, and every register behind it then sees at least one cycle of
+reset. No handshake outside the block is cleared, because both ports are
+closed before the logic behind them is reset.
+
+Clocks and modes
+----------------
+
+There is one clock, named ``clk`` at the port ``clk`` in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Period
+     - What is timed
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+     - 889 ps
+     - the data path and the functional memory paths
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+     - 889 ps
+     - BIST command and compare paths at speed
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - 10 ns
+     - scan shift
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``srp_clock_gate``,
+with ``test_mode`` on the test enable.
