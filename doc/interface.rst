@@ -166,6 +166,12 @@ right-hand sides use the values from before the step. ``A`` is
 
 ``u`` stays below 2^33, so 35-bit signed registers hold it with margin.
 
+The CORDIC angle is within 4 units (of 65,536 a turn) of the true angle of
+``p`` whenever ``|p|`` is at least 2^14, against a table step of 64 units. A
+full-scale coefficient (magnitude near 32,767) keeps ``|p|`` above 2^15 for
+every sample but zero. With small coefficients the error grows (about 34
+units at ``|p|`` = 2^10), so coefficients should be scaled to full range.
+
 Phasor table
 ~~~~~~~~~~~~
 
@@ -202,7 +208,10 @@ report is
 
 .. code-block:: text
 
-   P[c] = min(2^32 - 1, (power(c) + 2^14) >> 15)
+   P[c] = (power(c) + 2^14) >> 15
+
+Both phasors have a magnitude of at most 127 * sqrt(2), so ``|beam|`` is at
+most 32 x 32,258 and ``P`` stays below 2^32 without saturation.
 
 Peak and refinement
 ~~~~~~~~~~~~~~~~~~~
@@ -211,10 +220,12 @@ The peak ``k`` is the candidate with the largest ``P``. On a tie the lowest
 index wins. With ``p = k mod 64``:
 
 - If ``p`` is 0 or 63, the offset is 0 and the flag is set.
-- Otherwise ``a = P[k] - P[k-1]`` and ``b = P[k] - P[k+1]``, both at least 0.
-  If ``a + b`` is 0 the offset is 0 and the flag is set.
-- Otherwise the offset is ``128 * (a - b) / (a + b)`` truncated toward zero,
-  an integer in [-128, 128] and the flag is clear.
+- Otherwise ``a = P[k] - P[k-1]`` and ``b = P[k] - P[k+1]``, and the offset
+  is ``128 * (a - b) / (a + b)`` truncated toward zero, with the flag clear.
+
+Because the lowest index wins a tie, ``P[k-1]`` is below ``P[k]``, so ``a``
+is at least 1 and ``b`` at least 0. The denominator is never zero and the
+offset lies in [-127, 128], reaching 128 when ``P[k+1]`` equals ``P[k]``.
 
 The offset is in units of 1/256 of a grid step, positive toward ``p + 1``. It
 equals ``256 * (P[k-1] - P[k+1]) / (2 * (P[k-1] - 2 P[k] + P[k+1]))``, the
@@ -239,7 +250,7 @@ Reports
    * - 45:37
      - offset, 9-bit two's complement
    * - 36
-     - flag: offset forced to zero (edge position or zero curvature)
+     - flag: offset forced to zero (peak at position 0 or 63)
    * - 35:32
      - errors lost, saturating at 15, cleared once reported
    * - 31:0
@@ -288,8 +299,11 @@ Reports leave in this order. Window reports leave in window order, each in a
 fixed cycle after its window's last sample, while ``out_ready`` is high. An
 error report waits in a register of its own and leaves in a cycle in which no
 window report is ready to go. If a second error is found while one waits,
-only the count of lost errors is raised. That count travels with the next
-report of either kind and is then cleared.
+only the count of lost errors is raised. The count is written into the next
+report of either kind that moves onto ``out_data`` and is then cleared. For
+example, two errors on consecutive beats while ``out_ready`` is low give one
+error report, and either it or the next window report carries a count of 1,
+depending on which reaches ``out_data`` first.
 
 Latency and rate
 ----------------
@@ -352,7 +366,8 @@ every beat, including configuration packets.
      - configuration packet
      - window abandoned, error cause 3, then handled as a configuration packet
 
-A sample that abandons a window and is itself (0, 0) starts the next window,
+A sample with another tag that is also out of order gives cause 2. A sample
+that abandons a window and is itself (0, 0) starts the next window,
 under the usual rule for a first sample. So a window whose last samples were
 lost costs one error report, and the window after it is still processed. Any
 other offending sample is discarded. An abandoned window gives no window
@@ -395,16 +410,18 @@ register and ``in_channel`` and ``in_bin`` address it.
 
 A configuration packet is held (``in_ready`` low) until 16,512 cycles have
 passed since the last sample of the latest window that was taken before it.
+With no complete window since reset it is not held.
 Every window before the packet has then finished steering, so the packet
 applies exactly to the windows that follow it.
 
-The delay table keeps each position's 32 delays as four rows of eight. A row
-holds channels ``8g`` to ``8g + 7`` of one position and takes four delay
-packets, for channel pairs ``4g`` to ``4g + 3``. The block stages the words of
+The delay table keeps each position's 32 delays as four rows of eight. Row
+``4 * p + g`` holds channels ``8g`` to ``8g + 7`` of position ``p`` and takes
+four delay packets, for channel pairs ``4g`` to ``4g + 3``. The block stages the words of
 one row and writes the row once all four words have arrived, in any order. A
 second word for the same pair replaces the staged one. A word for another row
-discards the staged words and starts staging that row. So a row is only ever
-written whole, and a partial update changes nothing. The delay tables are not
+discards the staged words and starts staging that row. Nothing else discards
+them but reset. So a row is only ever written whole, and a partial update
+changes nothing. The delay tables are not
 cleared by reset, and a BIST run leaves test patterns in them, so they must be
 written after power-up and after BIST.
 
