@@ -24,8 +24,11 @@ specification and the testbench run or flow run that covers it. Runs named
        cycle in which tile ``s`` inserts its own. Three results in four are
        lost.
      - serious
-     - Tile ``s`` holds its own results ``s`` cycles, so the four results of a
-       position leave tile 3 in four different cycles.
+     - The return chain has two registers in each tile (west pins and east
+       pins), so a result from tile ``j`` reaches tile ``s`` ``2(s - j)``
+       cycles later, after the slot of tile ``s``. The four results of a
+       position leave tile 3 at offsets 3 to 6. A hold of ``s`` cycles, as
+       first planned, collides on this chain and is not used.
      - RTL assertion in ``srp_tile`` that the west input is empty in every
        inserted slot; ``test=tiles`` and ``test=workload`` with known,
        different powers in the four tiles, checked against the model.

@@ -90,10 +90,11 @@ advances once per candidate and needs no read multiplexer.
 
 During the last bin each tile's 64 final powers are rounded to 32 bits and
 leave on the power return chain (``pw_``), which carries one result a cycle.
-Tile ``s`` holds each of its results ``s`` cycles before it inserts it, so the
-four tiles use four different slots. In the top's east region the results are
-written to the power map at their candidate index, in the order 0, 64, 128,
-192, 1, 65 and so on, and the peak search keeps the running maximum. After
+The chain has two registers in each tile, so the four tiles use four
+different slots without holding any result back. In the top's east region the
+results are written to the power map at their candidate index, in the order
+192, 128, 64, 0, 193, 129 and so on, and the peak search keeps the running
+maximum. After
 the last result the two neighbours of the peak are read back, the parabolic
 offset is computed by a fixed-latency divider, and the report formatter
 queues the window report.
@@ -365,16 +366,20 @@ The delay table row ``4 * p + g`` holds the delay of channel ``8g + j`` in
 bits ``16j + 15`` to ``16j``. A delay word for channel pair ``q`` goes to row
 ``4 * p + (q >> 2)``, bits ``32 * (q mod 4) + 31`` to ``32 * (q mod 4)``.
 
-The tile puts its result for position ``p`` on ``pw_*_out`` in cycle
-``S + R + 4p + tile_id``, where ``R`` is fixed by the tile's pipeline. With
-``S_0`` the start at tile 0, tile ``s`` starts at ``S_0 + s`` and puts its own
-result out at ``S_0 + R + 4p + 2s``, and a result from an earlier tile ``j``
-leaves tile ``s`` at ``S_0 + R + 4p + j + s``. At tile 3 the four results of
-position ``p`` leave at offsets 3, 4, 5 and 6, so no two results ever meet in
-one slot. The tile's
-``pw`` output register takes the tile's own result in its slot and the west
-input otherwise, and an RTL assertion checks that the west input is empty in
-every slot that the tile takes.
+The power return chain has two registers in each tile, one at the west pins
+and the output register at the east pins, so a result takes two cycles to
+cross a tile. The tile puts its own result for position ``p`` on
+``pw_*_out`` in cycle ``S + R + 4p``, where ``R`` is fixed by the tile's
+pipeline (16,146). With ``S_0`` the start at tile 0, tile ``s`` starts at
+``S_0 + s`` and puts its own result out at ``S_0 + R + 4p + s``, while a
+result from an earlier tile ``j`` leaves tile ``s`` at
+``S_0 + R + 4p + 2s - j``. At tile 3 the results of position ``p`` leave at
+offsets 3, 4, 5 and 6 for tiles 3, 2, 1 and 0, so no two results ever meet in
+one slot, and the power map receives them in the order 192, 128, 64, 0, 193,
+129 and so on. Candidate 63 is the last of a window. The output register
+takes the tile's own result in its slot and the west register otherwise, and
+an RTL assertion checks that the west register is empty in every slot that
+the tile takes.
 
 Conditioner schedule
 --------------------
@@ -490,3 +495,59 @@ There is one clock, named ``clk`` at the port ``clk`` in every mode.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``srp_clock_gate``,
 with ``test_mode`` on the test enable.
+
+Budgets
+-------
+
+The clock period is 889 ps with 27 ps of setup uncertainty, so a register to
+register path inside a level has 862 ps less the register's own clock to
+output and setup. The locked port budgets of the top are 355 ps outside the
+block on the west stream (input delay on ``in_*``, output delay on
+``in_ready``) and 445 ps on the east stream. That leaves 507 ps inside the
+block for an input path on the west side and 417 ps for an output path on the
+east side, so both ends of each stream are registered right at the pins.
+
+A partition gives 40% of the period to the logic inside it on each side of a
+channel, so its port constraints are 60% (533 ps) outside. A path from a
+register in one partition to a register in the next then has 356 ps inside
+the two partitions together and 178 ps (20%) for the channel wire, the clock
+skew between levels and OCV. With a register at every pin and buffers only
+behind it, the inside part is a short wire and the budget is ample. In
+``shift`` every port has 40% of the 10 ns period.
+
+The fakerams have only a typical timing view, so they are derated by 10% in
+sign-off. Their clock to output is 218 ps (240 ps derated) and they need
+50 ps of hold on every input. The functional memory paths run from a register
+right at the macro pins and end in a register at the read-data pins, so they
+keep more than 50 ps of setup slack even with the BIST multiplexers in front
+of the input registers. The macros are clocked about 60 ps ahead of their
+interface registers, which the write side's slack of about 400 ps allows, so
+the hold requirement is met without some 900 hold buffers.
+
+Latency
+-------
+
+The latency from the transfer of a window's last sample to its report must be
+the same for every window and at most 16,480 cycles. The budget below is the
+plan, and the measured figure is the one that the testbench prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last sample is transferred
+     - Cycles
+   * - skid buffer and stream checker to the conditioner's pins
+     - 3
+   * - conditioner pipeline to the last corner-turn write, steering start,
+       bin 0 reads and words
+     - 41
+   * - hop to tile 0
+     - 1
+   * - steering in tile 0, up to its last result on the return chain
+     - 16,400
+   * - three hops of two cycles to tile 3's east pins
+     - 6
+   * - power-map write, neighbour reads, divide and report
+     - 24
+   * - total
+     - 16,475

@@ -14,7 +14,7 @@ module srp_fakeram_model #(
   output logic [BITS-1:0] rd_out
 );
 
-  localparam int FAULT_ADDR = 77;
+  localparam logic [7:0] FAULT_ADDR = 8'd77;
 
   logic [BITS-1:0] mem [0:255];
   bit faulty;
