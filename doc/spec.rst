@@ -209,7 +209,8 @@ The chains have the same fields at every partition that carries them.
      - ``P[c]`` of the interface document
 
 A port name is the field name with ``_in`` or ``_out`` added, for example
-``bc_data_in`` and ``bc_data_out``.
+``bc_data_in`` and ``bc_data_out``. The data fields of a chain have no
+meaning while its valid bit is low.
 
 ``srp_cond``
 ~~~~~~~~~~~~
@@ -385,7 +386,8 @@ Conditioner schedule
 --------------------
 
 The conditioner starts steering a fixed number of cycles after the last
-sample of a window arrives on ``smp_last_in``. That number covers its
+sample of a window arrives on ``smp_last_in``: ``bc_start_out`` is high 39
+cycles after the cycle in which ``smp_last_in`` is at the pins. That number covers its
 pipeline up to the last corner-turn write, so the first read of a bank always
 comes after its last write, whatever gaps the input had. The top makes sure
 that the last samples of two windows are at least 16,384 cycles apart, so a
