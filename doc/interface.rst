@@ -324,8 +324,12 @@ it, so the reports of back-to-back windows come exactly 16,384 cycles apart.
 Back-pressure
 -------------
 
-A window's first sample is taken only while fewer than three windows are
-outstanding. A window is outstanding from the transfer of its first sample
+The input has a two-entry buffer, and the rules below that hold a beat act
+at its head. A held beat waits there, at most one more beat is transferred
+behind it, and ``in_ready`` then stays low until the held beat moves on.
+
+A window's first sample moves on only while fewer than three windows are
+outstanding. A window is outstanding from the time its first sample moves on
 until its report has been transferred on the east port, or until it is
 abandoned. The output queue has four entries, so a long stall of
 ``out_ready`` holds the input and never loses a report. While ``out_ready`` is
@@ -408,9 +412,9 @@ register and ``in_channel`` and ``in_bin`` address it.
      - ignored
      - none
 
-A configuration packet is held (``in_ready`` low) until 16,512 cycles have
-passed since the last sample of the latest window that was taken before it.
-With no complete window since reset it is not held.
+A configuration packet is held at the head of the input buffer until 16,512
+cycles have passed since the transfer of the last sample of the latest window
+before it. With no complete window since reset it is not held.
 Every window before the packet has then finished steering, so the packet
 applies exactly to the windows that follow it.
 
@@ -506,4 +510,4 @@ Where requests meet
      - only the lost-error count rises
    * - input
      - configuration packet and the window before it
-     - the packet waits, as above
+     - the packet waits at the head of the input buffer, as above

@@ -168,6 +168,11 @@ module srp_tb;
   int errors_found = 0;
   longint last_sample_edge = 0;
   bit input_held = 1'b0;
+  // a beat held at the head of the block's two-entry input buffer
+  bit first_held = 1'b0;
+  bit config_held = 1'b0;
+  longint config_hold_end = 0;
+  int beats_behind = 0;
 
   // completed windows waiting for their reports
   longint pending_edge [PENDING_DEPTH];
@@ -352,6 +357,8 @@ module srp_tb;
     errors_accounted = 0;
     report_seen = 1'b0;
     last_valid = 1'b0;
+    first_held = 1'b0;
+    config_held = 1'b0;
   endtask
 
   // reset timing
@@ -383,7 +390,10 @@ module srp_tb;
 
   // west port
   task automatic start_window();
-    if (outstanding() >= MAX_OUTSTANDING) fail("first sample taken with three windows outstanding");
+    if (outstanding() >= MAX_OUTSTANDING) begin
+      first_held = 1'b1;
+      beats_behind = 0;
+    end
     windows_started++;
     window_open = 1'b1;
     window_tag = in_window;
@@ -413,16 +423,30 @@ module srp_tb;
 
   task automatic watch_west();
     int index;
-    if (in_valid === 1'b1 && in_ready !== 1'b1 && !in_config && {in_channel, in_bin} == 0
-        && outstanding() >= MAX_OUTSTANDING)
+    // A first sample or a configuration packet that must wait is held at the
+    // head of the block's input buffer, so at most one beat follows it.
+    if (first_held && outstanding() <= MAX_OUTSTANDING) first_held = 1'b0;
+    if (config_held && cycle >= config_hold_end) config_held = 1'b0;
+    if (in_valid === 1'b1 && in_ready !== 1'b1 && first_held)
       input_held = 1'b1;
     if (in_valid !== 1'b1 || in_ready !== 1'b1) return;
 
     if (bist_mode) fail("beat taken while bist_mode is high");
+    if (first_held || config_held) begin
+      beats_behind++;
+      if (beats_behind > 1) begin
+        if (first_held) fail("beats taken behind a first sample held with three windows outstanding");
+        else fail($sformatf("beats taken behind a configuration packet %0d cycles after a last sample",
+                            cycle - last_sample_edge));
+      end
+    end
     if (in_config) begin
       if (window_open) abandon_window();
-      if (windows_done > 0 && cycle - last_sample_edge < CONFIG_HOLD)
-        fail($sformatf("configuration taken %0d cycles after a last sample", cycle - last_sample_edge));
+      if (windows_done > 0 && cycle - last_sample_edge < CONFIG_HOLD && !config_held) begin
+        config_held = 1'b1;
+        config_hold_end = last_sample_edge + CONFIG_HOLD;
+        beats_behind = 0;
+      end
       return;
     end
 

@@ -1,0 +1,59 @@
+# Mackenzie-SRP build and checks
+
+SHELL := /bin/bash
+LEVELS := srp_tile srp_cond srp_top
+THREADS ?= 4
+JOBS ?= 8
+PYTHON ?= python3
+
+export THREADS
+
+.PHONY: all test model cases bench mutants early flow-ci floorplan-check signoff synth place clean
+
+all: test
+
+# CI entry point, as the README gives it
+test: model bench mutants flow-ci early floorplan-check
+
+# Reference model self-test
+model:
+	$(PYTHON) model/test_model.py
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+# Lock, design description and testbench at every level
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/checks/$$level.bench || exit 1; \
+	done
+
+# Mutants of every level, with the top-level testbench
+mutants:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/checks/$$level.mutants || exit 1; \
+	done
+
+# Flow through placement of the main partition
+flow-ci:
+	$(MAKE) -f flow/flow.mk LEVEL=srp_tile place
+
+# Constraints and taps of every level before routing
+early: flow-ci
+	signoff run signoff/srp_tile.toml -j $(JOBS) --early build/srp_tile/3_place.odb --out build/checks/srp_tile.early
+	$(MAKE) -f flow/flow.mk LEVEL=srp_cond synth
+	signoff run signoff/srp_cond.toml -j $(JOBS) --early build/srp_cond/1_synth.v --out build/checks/srp_cond.early
+	$(MAKE) -f flow/flow.mk LEVEL=srp_top synth
+	signoff run signoff/srp_top.toml -j $(JOBS) --early build/srp_top/1_synth.v --out build/checks/srp_top.early
+
+# Floorplan and scan targets of the placed tile
+floorplan-check: flow-ci
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Flow stages of one level, for example: make place LEVEL=srp_cond
+synth place:
+	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) $@
+
+clean:
+	rm -rf build/*
