@@ -173,6 +173,8 @@ module srp_tb;
   bit config_held = 1'b0;
   longint config_hold_end = 0;
   int beats_behind = 0;
+  int middle_hold_cycles = 0;
+  bit after_penultimate = 1'b0;
 
   // completed windows waiting for their reports
   longint pending_edge [PENDING_DEPTH];
@@ -330,6 +332,8 @@ module srp_tb;
 
     if (backpressure_run && !input_held)
       fail("no first sample was held at the limit of outstanding windows");
+    if (errors_accounted != errors_found)
+      fail($sformatf("%0d errors found, %0d reported or counted as lost", errors_found, errors_accounted));
     $display("srp_tb %s: %0d window, %0d error and %0d BIST reports in %0d cycles",
              test_name, received[1], received[2], received[3], cycle);
     if (!failed) $display("BENCH PASS");
@@ -429,7 +433,20 @@ module srp_tb;
     if (config_held && cycle >= config_hold_end) config_held = 1'b0;
     if (in_valid === 1'b1 && in_ready !== 1'b1 && first_held)
       input_held = 1'b1;
+
+    // Samples in the middle of a window are held only behind a held beat, or
+    // for the few cycles the block needs to see a report leave.
+    if (in_valid === 1'b1 && in_ready !== 1'b1 && !in_config && window_open && !after_penultimate
+        && !first_held && !config_held && in_window == window_tag
+        && int'({in_channel, in_bin}) == next_index && release_edges > 8) begin
+      middle_hold_cycles++;
+      if (middle_hold_cycles > 8) fail("a sample in the middle of a window was held");
+    end else begin
+      middle_hold_cycles = 0;
+    end
+
     if (in_valid !== 1'b1 || in_ready !== 1'b1) return;
+    after_penultimate = !in_config && in_channel == 5'd31 && in_bin == 6'd62;
 
     if (bist_mode) fail("beat taken while bist_mode is high");
     if (first_held || config_held) begin
