@@ -403,8 +403,9 @@ input of that register selects the BIST command when ``bist_mode`` is high.
 The read data goes straight to the owner's first register. In BIST a read is
 compared with the background word one cycle after the macro has clocked it,
 and a mismatch sets a sticky fail bit. The collar instances are named
-``u_ram_*`` and their macro ``u_macro``, so the power map is
-``u_ram_map.u_macro`` and a tile's delay table ``u_ram_delay.u_macro``.
+``u_ram_*`` and their macro ``g_ram.u_macro``, so the power map is
+``u_ram_map.g_ram.u_macro`` and a tile's delay table
+``u_ram_delay.g_ram.u_macro``.
 
 Numerics
 --------

@@ -1,0 +1,71 @@
+"""Draws a small PNG of a level from the shapes that layout_shapes.tcl lists: python layout_picture.py SHAPES PNG"""
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+shapes_path, picture_path = sys.argv[1:3]
+width_px = 640
+
+shapes = []
+for line in open(shapes_path):
+    kind, *numbers = line.split()
+    shapes.append((kind, *map(float, numbers)))
+die = next(shape for shape in shapes if shape[0] == "die")
+scale = (width_px - 1) / (die[3] - die[1])
+height_px = int((die[4] - die[2]) * scale) + 1
+
+# Cell density in grey, then blockages, macros and pins in colour
+density = np.zeros((height_px, width_px))
+for kind, x0, y0, x1, y1 in shapes:
+    if kind == "cell":
+        column, row = int((x0 + x1) / 2 * scale), int((y0 + y1) / 2 * scale)
+        density[min(row, height_px - 1), min(column, width_px - 1)] += (x1 - x0) * (y1 - y0) * scale * scale
+# Spread each cell's area over a few pixels, so the shade reads as density
+radius = 3
+padded = np.pad(density, radius)
+summed = padded.cumsum(0).cumsum(1)
+summed = np.pad(summed, ((1, 0), (1, 0)))
+window = 2 * radius + 1
+density = (summed[window:, window:] - summed[:-window, window:] - summed[window:, :-window]
+           + summed[:-window, :-window]) / window ** 2
+image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
+shade = (255 - np.clip(density, 0, 1) * 170).astype(np.uint8)
+image[:] = shade[:, :, None]
+
+
+def fill(box, colour, frame_only=False):
+    x0, y0, x1, y1 = (int(value * scale) for value in box)
+    x1, y1 = min(x1, width_px - 1), min(y1, height_px - 1)
+    if frame_only:
+        image[y0:y1 + 1, [x0, x1]] = colour
+        image[[y0, y1], x0:x1 + 1] = colour
+    else:
+        image[y0:y1 + 1, x0:x1 + 1] = colour
+
+
+colours = {"blockage": (250, 225, 140), "macro": (70, 110, 190), "pin": (200, 30, 30)}
+for kind in ("blockage", "macro", "pin"):
+    for shape in shapes:
+        if shape[0] == kind:
+            fill(shape[1:], colours[kind])
+for kind in ("core", "die"):
+    for shape in shapes:
+        if shape[0] == kind:
+            fill(shape[1:], (40, 40, 40), frame_only=True)
+image = image[::-1]
+
+# PNG writer
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height_px))
+
+
+def chunk(tag, data):
+    return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
+
+
+with open(picture_path, "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    picture.write(chunk(b"IEND", b""))
