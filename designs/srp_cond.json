@@ -16,7 +16,9 @@
     "rtl/cond/srp_cond_whiten.sv"
   ],
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
   ],
   "reset": {
     "port": "rst",

@@ -17,7 +17,9 @@
     "rtl/tile/srp_tile_sequencer.sv"
   ],
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
   ],
   "reset": {
     "port": "rst",
