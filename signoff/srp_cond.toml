@@ -49,7 +49,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"

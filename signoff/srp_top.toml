@@ -49,7 +49,7 @@ modes = ["func", "bist"]
 reason = "rst_n is asynchronous at the pin and enters only the two-flop reset synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"

@@ -97,6 +97,7 @@ module srp_tb;
   bit workload_run = 1'b0;
   bit backpressure_run = 1'b0;
   int fault_bit = -1;
+  logic [8:0] fault_bits = '0;
   bit failed = 1'b0;
 
   task automatic fail(string reason);
@@ -289,7 +290,7 @@ module srp_tb;
 
   task automatic run_bist();
     expect_value[3][0] = {KIND_BIST, 62'd0};
-    if (fault_bit >= 0) expect_value[3][0][fault_bit] = 1'b1;
+    expect_value[3][0][8:0] = fault_bits;
     expect_mask[3][0] = '1;
     expect_segment[3][0] = 0;
     expect_count[3] = 1;
@@ -310,8 +311,13 @@ module srp_tb;
     workload_run = test_name == "workload";
     backpressure_run = test_name == "backpressure";
     if (test_name == "bist_fault") begin
-      if (!$value$plusargs("fault_bit=%d", fault_bit)) fail("bist_fault needs +fault_bit");
-      if (fault_bit < 0 || fault_bit > 8) fail("+fault_bit must be 0 to 8");
+      // +fault_bit names one failing macro, +fault_bits a mask of several
+      if ($value$plusargs("fault_bit=%d", fault_bit)) begin
+        if (fault_bit < 0 || fault_bit > 8) fail("+fault_bit must be 0 to 8");
+        else fault_bits[fault_bit] = 1'b1;
+      end else if (!$value$plusargs("fault_bits=%h", fault_bits) || fault_bits == '0) begin
+        fail("bist_fault needs +fault_bit or a non-zero +fault_bits");
+      end
     end
     if (bist_run) bist_mode = 1'b1;
     else load_cases();

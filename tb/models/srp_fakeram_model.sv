@@ -1,8 +1,9 @@
 // Overwriting model of an ASAP7 fakeram, shared by the three macro models.
 // A write replaces the word and a read returns it on the next edge. The read
-// data holds while the macro is idle or writing. With +fault_macro=NAME, the
-// instance whose path (letters and digits only) contains NAME reads bit 0 of
-// word 77 as 1, for the BIST fault run.
+// data holds while the macro is idle or writing. With +fault_macro=A,B,...,
+// every instance whose path (letters and digits only) contains one of the
+// names reads bit 0 of word 77 as +fault_stuck (1 unless given), for the BIST
+// fault runs.
 module srp_fakeram_model #(
   parameter int BITS = 64
 ) (
@@ -18,14 +19,21 @@ module srp_fakeram_model #(
 
   logic [BITS-1:0] mem [0:255];
   bit faulty;
+  bit stuck_value;
 
   // Fault selection by instance path
   initial begin
     string wanted;
+    string names;
     string path;
     string letters;
+    int stuck;
     faulty = 1'b0;
-    if ($value$plusargs("fault_macro=%s", wanted)) begin
+    stuck_value = 1'b1;
+    if ($value$plusargs("fault_stuck=%d", stuck)) begin
+      stuck_value = stuck != 0;
+    end
+    if ($value$plusargs("fault_macro=%s", names)) begin
       path = $sformatf("%m");
       letters = "";
       for (int i = 0; i < path.len(); i++) begin
@@ -35,9 +43,17 @@ module srp_fakeram_model #(
           letters = {letters, string'(c)};
         end
       end
-      for (int i = 0; i + wanted.len() <= letters.len(); i++) begin
-        if (letters.substr(i, i + wanted.len() - 1) == wanted) begin
-          faulty = 1'b1;
+      wanted = "";
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          for (int j = 0; wanted.len() > 0 && j + wanted.len() <= letters.len(); j++) begin
+            if (letters.substr(j, j + wanted.len() - 1) == wanted) begin
+              faulty = 1'b1;
+            end
+          end
+          wanted = "";
+        end else begin
+          wanted = {wanted, string'(names[i])};
         end
       end
     end
@@ -49,7 +65,7 @@ module srp_fakeram_model #(
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
       if (faulty && addr_in == FAULT_ADDR) begin
-        rd_out[0] <= 1'b1;
+        rd_out[0] <= stuck_value;
       end
     end
   end

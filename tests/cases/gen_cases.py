@@ -177,6 +177,26 @@ class Case:
                 assert result["peak"] == peak, (self.name, tag, result["peak"], peak)
 
 
+def cordic_ties():
+    """Small samples whose CORDIC vector, with the identity coefficient, has
+    v exactly 0 at the start of some step, three of each such step."""
+    ties = {}
+    for sample_i in range(-64, 65):
+        for sample_q in range(-64, 65):
+            if sample_i == 0 and sample_q == 0:
+                continue
+            p_i, p_q = sample_i * 32767, sample_q * 32767
+            u, v = (-p_i, -p_q) if p_i < 0 else (p_i, p_q)
+            for step in range(len(model.CORDIC_ANGLES)):
+                if v == 0 and len(ties.setdefault(step, [])) < 3:
+                    ties[step].append((sample_i, sample_q))
+                if v >= 0:
+                    u, v = u + (v >> step), v - (u >> step)
+                else:
+                    u, v = u - (v >> step), v + (u >> step)
+    return [sample for step in sorted(ties) for sample in ties[step]]
+
+
 def candidate(tile, position):
     return tile * model.POSITIONS + position
 
@@ -380,7 +400,11 @@ def reset():
     # quiet reset, the configuration returns to its defaults
     case.reset(4, at_once=False)
     case.forget_configuration()
-    case.window(0x71, case.source(2, 22.8), peak=candidate(2, 23))
+    samples = case.source(2, 22.8)
+    for index, (sample_i, sample_q) in enumerate(cordic_ties()):
+        channel, bin_index = divmod(index * 97 % (model.CHANNELS * model.BINS), model.BINS)
+        samples[:, channel, bin_index] = sample_i, sample_q
+    case.window(0x71, samples, peak=candidate(2, 23))
 
     # reset in the middle of a window
     case.calibrate()
