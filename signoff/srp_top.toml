@@ -42,6 +42,17 @@ model = ["tb/models/fakeram_256x64.sv", "tb/models/srp_fakeram_model.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv", "tb/models/srp_fakeram_model.sv"]
 
+# Scan ports outside shift: the west and east stream budgets of their edges
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.445]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

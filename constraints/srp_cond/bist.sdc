@@ -1,0 +1,13 @@
+# srp_cond, memory BIST at speed
+
+set clock_period 889
+# Each port has 60% of the period outside the partition.
+set port_budget 533
+source [file join [file dirname [info script]] clocks.sdc]
+
+# BIST runs with scan off and the collars on their BIST commands.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports bist_mode]
+
+source [file join [file dirname [info script]] ports.sdc]

@@ -1,0 +1,97 @@
+# Physical flow of one level: make -f flow/flow.mk LEVEL=srp_tile place
+
+LEVEL ?= srp_tile
+THREADS ?= 4
+BUILD ?= build/$(LEVEL)
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the OpenROAD flow scripts, which hold the ASAP7 platform)
+endif
+
+# RTL of each level, package first
+RTL_COMMON = rtl/common/srp_pkg.sv $(filter-out rtl/common/srp_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_srp_tile = $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+RTL_srp_cond = $(RTL_COMMON) $(sort $(wildcard rtl/cond/*.sv))
+RTL_srp_top = $(RTL_COMMON) $(sort $(wildcard rtl/cond/*.sv rtl/tile/*.sv rtl/top/*.sv))
+RTL_FILES ?= $(RTL_$(LEVEL))
+
+# The top is placed against the views of its partitions, which every stage of
+# the top reads.
+PARTITIONS_srp_top = srp_cond srp_tile
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef \
+  $(foreach corner,slow typical fast,build/$(partition)/views/$(partition)_$(corner).lib))
+
+LEVEL_FILES = flow/levels/$(LEVEL).tcl flow/scripts/kit.tcl
+OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
+SDC_FILES = $(wildcard constraints/$(LEVEL)/*.sdc)
+
+STAMPS = $(BUILD)/stamps
+RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: synth floorplan pdn place views partition_views FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+place: $(BUILD)/3_place.odb
+views: $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
+
+# A stage is redone when the checksum of its inputs changes. The stamp is
+# rewritten only then, because the checkout is laid anew every session and
+# file dates say nothing.
+define stamp
+	@mkdir -p $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/views
+	@{ echo "THREADS=$(THREADS) LEVEL=$(LEVEL)"; md5sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(1): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.md5: FORCE
+	$(call stamp,synth,$(LEVEL_FILES) flow/scripts/synth.tcl flow/scripts/abc.script $(RTL_FILES))
+
+$(STAMPS)/floorplan.md5: $(BUILD)/1_synth.v partition_views FORCE
+	$(call stamp,floorplan,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(BUILD)/1_synth.v)
+
+$(STAMPS)/pdn.md5: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,pdn,$(OPENROAD_FILES) flow/scripts/pdn.tcl $(BUILD)/2_1_floorplan.odb)
+
+$(STAMPS)/place.md5: $(BUILD)/2_2_pdn.odb FORCE
+	$(call stamp,place,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(BUILD)/2_2_pdn.odb)
+
+$(STAMPS)/views.md5: $(BUILD)/3_place.odb FORCE
+	$(call stamp,views,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/views.tcl $(BUILD)/3_place.odb)
+
+# Runs one stage into its log and prints its run time.
+define run_stage
+	@echo "$(LEVEL): $(1)"
+	@start=$$(date +%s); \
+	  $(RUN) $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time; \
+	  if [ $$status -ne 0 ]; then tail -40 $(BUILD)/logs/$(1).log; fi; \
+	  exit $$status
+endef
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.md5
+	$(call run_stage,1_synth,yosys -c flow/scripts/synth.tcl)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.md5
+	$(call run_stage,2_2_pdn,$(OPENROAD) flow/scripts/pdn.tcl)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.md5
+	$(call run_stage,3_place,$(OPENROAD) flow/scripts/place.tcl)
+
+# One session a view, so that each timing view keeps its own corner's delays
+$(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.md5
+	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/scripts/views.tcl)
+
+$(BUILD)/views/$(LEVEL)_%.lib: $(STAMPS)/views.md5
+	$(call run_stage,views_$*,VIEW=lib CORNER=$* $(OPENROAD) flow/scripts/views.tcl)
+
+partition_views: FORCE
+	@$(foreach partition,$(PARTITIONS_$(LEVEL)),$(MAKE) --no-print-directory -f flow/flow.mk \
+	  LEVEL=$(partition) BUILD=build/$(partition) RTL_FILES="$(RTL_$(partition))" views &&) true
+
+FORCE:

@@ -1,0 +1,93 @@
+# srp_top
+
+set partitions {srp_cond srp_tile}
+
+# Synthesis
+# The partitions are hardened on their own and stay black boxes here.
+set macro_cells {fakeram7_256x32}
+set synth_blackboxes {srp_cond srp_tile}
+set abc_delay 889
+# As in the tile, the wide SLVT XOR2 and XNOR2 stay out.
+set slvt_dont_use {XNOR2x2_ASAP7_75t_SL XOR2x2_ASAP7_75t_SL}
+
+# Scan
+# Both flops of the reset synchronizer stay out of the chains.
+set scan_chains 2
+set scan_exclude {u_reset.u_sync.*}
+
+# Floorplan
+# The row runs west to east: the west region, the conditioner, the four tiles
+# and the east region, 6 um apart, over a south band. Partitions stand on a
+# 0.576 um grid, the common pitch of the M1 to M7 tracks, so that their pins
+# stay on the top's tracks. In um, from the core edge at 1.08:
+#   west region 8 and channel 6, rounded up to the grid: conditioner at 15.552
+#   conditioner 75.438 + 6 = 81.438, rounded up to a step of 81.792
+#   tile 85.482 + 6 = 91.482, rounded up to a step of 91.584
+#   tile 3 ends at 457.578, then a channel of 6 and an east region of 19
+#   (the power map of 8.36 with its 10 um halo), to 482.578
+# That is 8,917 sites (481.518 um). The band is 8.712 um tall, so the
+# partitions stand at 9.792 and end at 161.802, inside 596 rows (160.92 um)
+# that reach 162.0.
+set core_rows 596
+set core_sites 8917
+set core_margin 1.08
+set partition_grid 0.576
+set partition_order {u_cond u_tile0 u_tile1 u_tile2 u_tile3}
+set west_region 8
+set band_height 8.712
+set channel 6
+
+proc place_level_macros {block} {
+  global partition_grid partition_order west_region band_height channel
+  set core [$block getCoreArea]
+  set units [$block getDbUnitsPerMicron]
+  set grid [expr {round($partition_grid * $units)}]
+  set y [expr {[$core yMin] + round($band_height * $units)}]
+  set x [expr {[$core xMin] + round(($west_region + $channel) * $units)}]
+  set x [expr {(($x + $grid - 1) / $grid) * $grid}]
+
+  # Partitions, with plain channels between them
+  set previous [expr {$x - round($channel * $units)}]
+  foreach name $partition_order {
+    set inst [$block findInst $name]
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set height [[$inst getMaster] getHeight]
+    keep_clear $block $previous $y $x [expr {$y + $height}]
+    set previous [expr {$x + [[$inst getMaster] getWidth]}]
+    set step [expr {[[$inst getMaster] getWidth] + round($channel * $units)}]
+    set x [expr {$x + (($step + $grid - 1) / $grid) * $grid}]
+  }
+  keep_clear $block $previous $y [expr {$previous + round($channel * $units)}] [expr {$y + $height}]
+
+  # The power map stands at the east edge, on the band, facing west.
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeram7_256x32"} {
+      continue
+    }
+    place_macro -macro_name [$inst getName] -orientation R0 -exact -location \
+      [list [expr {double([$core xMax] - [$master getWidth]) / $units}] [expr {double($y) / $units}]]
+    keep_pin_side_clear $block $inst
+  }
+}
+
+# Samples, configuration and scan inputs enter west beside the conditioner's
+# pins. Reports and scan outputs leave east above the power map.
+proc place_level_pins {block} {
+  place_spread_pins $block west {in_valid in_ready in_config in_data in_channel in_bin in_window scan_in} 12 100
+  place_spread_pins $block east {out_valid out_ready out_data scan_out} 60 158
+  place_south_pins $block clk {rst_n test_mode scan_en bist_mode} 21
+  check_pins_placed $block
+}
+
+# Power grid
+set pdn_pin_layers {M9}
+
+# Placement
+set place_density 0.5
+set setup_margin 0
+set max_utilization 80
+# Repair buffers on nets that cross a partition start out over it and must
+# move to a free row, at worst the full height of a partition away.
+set max_displacement {50 160}

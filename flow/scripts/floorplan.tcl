@@ -1,0 +1,105 @@
+# Floorplan, taps and scan flops
+
+source flow/scripts/load.tcl
+load_views
+read_verilog $build/1_synth.v
+link_design $level
+read_constraints
+
+# Keeps standard cells out of a box, in database units. The rows there are
+# cut before the taps go in, because tapcell cuts only its own margin around
+# each macro and would leave taps under a bare blockage.
+proc keep_clear {block west south east north} {
+  odb::dbBlockage_create $block $west $south $east $north
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $south || [$row_box yMin] >= $north \
+        || [$row_box xMax] <= $west || [$row_box xMin] >= $east} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$row_box xMin]
+    set right [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($west - $left) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $width
+    }
+    set start [expr {$left + (($east - $left + $width - 1) / $width) * $width}]
+    set east_sites [expr {($right - $start) / $width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east_sites $width
+    }
+  }
+}
+
+# A macro facing west (R0) keeps standard cells 10 um away from its pins, so
+# that they can be reached, and 2 um away above and below.
+proc keep_pin_side_clear {block inst} {
+  set units [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  keep_clear $block [expr {[$box xMin] - 10 * $units}] [expr {[$box yMin] - 2 * $units}] \
+    [$box xMin] [expr {[$box yMax] + 2 * $units}]
+}
+
+# Die, core and rows
+set row_height 0.27
+set site_width 0.054
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros and pins
+source flow/scripts/pins.tcl
+set block [ord::get_db_block]
+place_level_macros $block
+place_level_pins $block
+
+# Taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2 -halo_width_y 2
+
+# Scan flops
+# SDFHx1 has the pins of DFFHQNx1 plus SE and SI, so dbInst swapMaster refuses
+# it. Each flop is rebuilt under its own name instead. SE is tied to scan_en
+# here, and SI is connected when the chains are stitched after global placement.
+set scan_enable [$block findNet scan_en]
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set replaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $plain_flop} {
+    continue
+  }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    continue
+  }
+  set scan_inst [odb::dbInst_create $block $scan_master "${name}_scan"]
+  foreach pin {D CLK QN} {
+    [$scan_inst findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_inst rename $name
+  incr replaced
+}
+puts "Scan flops: $replaced"
+
+# Reports
+report_design_area
+write_db $build/2_1_floorplan.odb
