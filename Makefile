@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 export THREADS
 
-.PHONY: all test model cases bench mutants early flow-ci floorplan-check signoff synth place clean
+.PHONY: all test model cases bench mutants early flow-ci floorplan-check picture signoff synth place clean
 
 all: test
 
@@ -50,6 +50,13 @@ early: flow-ci
 # Floorplan and scan targets of the placed tile
 floorplan-check: flow-ci
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Layout picture of a level's stage, for example: make picture LEVEL=srp_top STAGE=3_place
+STAGE ?= 3_place
+picture:
+	LEVEL=$(LEVEL) DATABASE=build/$(LEVEL)/$(STAGE).odb SHAPES=build/$(LEVEL)/reports/$(STAGE).shapes \
+	  openroad -exit -no_init scripts/layout_shapes.tcl > /dev/null
+	$(PYTHON) scripts/layout_picture.py build/$(LEVEL)/reports/$(STAGE).shapes build/$(LEVEL)/reports/$(STAGE).png
 
 # Flow stages of one level, for example: make place LEVEL=srp_cond
 synth place:
