@@ -52,11 +52,16 @@ floorplan-check: flow-ci
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Layout picture of a level's stage, for example: make picture LEVEL=srp_top STAGE=3_place
+# The top is drawn with each partition's own cells inside it.
 STAGE ?= 3_place
+PICTURE_LEVELS = $(if $(filter srp_top,$(LEVEL)),srp_tile srp_cond) $(LEVEL)
 picture:
-	LEVEL=$(LEVEL) DATABASE=build/$(LEVEL)/$(STAGE).odb SHAPES=build/$(LEVEL)/reports/$(STAGE).shapes \
-	  openroad -exit -no_init scripts/layout_shapes.tcl > /dev/null
-	$(PYTHON) scripts/layout_picture.py build/$(LEVEL)/reports/$(STAGE).shapes build/$(LEVEL)/reports/$(STAGE).png
+	@for level in $(PICTURE_LEVELS); do \
+	  LEVEL=$$level DATABASE=build/$$level/$(STAGE).odb SHAPES=build/$$level/reports/$(STAGE).shapes \
+	    openroad -exit -no_init scripts/layout_shapes.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) scripts/layout_picture.py build/$(LEVEL)/reports/$(STAGE).shapes build/$(LEVEL)/reports/$(STAGE).png \
+	  $(if $(filter srp_top,$(LEVEL)),$(foreach level,srp_tile srp_cond,$(level)=build/$(level)/reports/$(STAGE).shapes))
 
 # Flow stages of one level, for example: make place LEVEL=srp_cond
 synth place:

@@ -1,4 +1,7 @@
-"""Draws a small PNG of a level from the shapes that layout_shapes.tcl lists: python layout_picture.py SHAPES PNG"""
+"""Draws a small PNG of a level from the shapes that layout_shapes.tcl lists.
+
+python layout_picture.py SHAPES PNG [MASTER=SHAPES ...]: each MASTER=SHAPES
+draws that partition's own shapes inside every instance of it."""
 import struct
 import sys
 import zlib
@@ -6,19 +9,33 @@ import zlib
 import numpy as np
 
 shapes_path, picture_path = sys.argv[1:3]
-width_px = 640
+partitions = dict(argument.split("=", 1) for argument in sys.argv[3:])
+largest_px = 400
 
-shapes = []
-for line in open(shapes_path):
-    kind, *numbers = line.split()
-    shapes.append((kind, *map(float, numbers)))
+def read_shapes(path, dx=0.0, dy=0.0):
+    found = []
+    for line in open(path):
+        kind, *fields = line.split()
+        x0, y0, x1, y1 = (float(value) for value in fields[:4])
+        found.append((kind, x0 + dx, y0 + dy, x1 + dx, y1 + dy, *fields[4:]))
+    return found
+
+
+shapes = read_shapes(shapes_path)
+for shape in list(shapes):
+    if shape[0] == "macro" and len(shape) > 5 and shape[5] in partitions:
+        inner = read_shapes(partitions[shape[5]], shape[1], shape[2])
+        shapes.remove(shape)
+        shapes += [("partition", *shape[1:5])]
+        shapes += [item for item in inner if item[0] in ("cell", "macro", "blockage")]
 die = next(shape for shape in shapes if shape[0] == "die")
-scale = (width_px - 1) / (die[3] - die[1])
+scale = (largest_px - 1) / max(die[3] - die[1], die[4] - die[2])
+width_px = int((die[3] - die[1]) * scale) + 1
 height_px = int((die[4] - die[2]) * scale) + 1
 
 # Cell density in grey, then blockages, macros and pins in colour
 density = np.zeros((height_px, width_px))
-for kind, x0, y0, x1, y1 in shapes:
+for kind, x0, y0, x1, y1, *_ in shapes:
     if kind == "cell":
         column, row = int((x0 + x1) / 2 * scale), int((y0 + y1) / 2 * scale)
         density[min(row, height_px - 1), min(column, width_px - 1)] += (x1 - x0) * (y1 - y0) * scale * scale
@@ -31,7 +48,8 @@ window = 2 * radius + 1
 density = (summed[window:, window:] - summed[:-window, window:] - summed[window:, :-window]
            + summed[:-window, :-window]) / window ** 2
 image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
-shade = (255 - np.clip(density, 0, 1) * 170).astype(np.uint8)
+# A few grey levels keep the file small
+shade = (255 - np.round(np.clip(density, 0, 1) * 6) / 6 * 170).astype(np.uint8)
 image[:] = shade[:, :, None]
 
 
@@ -49,11 +67,11 @@ colours = {"blockage": (250, 225, 140), "macro": (70, 110, 190), "pin": (200, 30
 for kind in ("blockage", "macro", "pin"):
     for shape in shapes:
         if shape[0] == kind:
-            fill(shape[1:], colours[kind])
-for kind in ("core", "die"):
+            fill(shape[1:5], colours[kind])
+for kind in ("partition", "core", "die"):
     for shape in shapes:
         if shape[0] == kind:
-            fill(shape[1:], (40, 40, 40), frame_only=True)
+            fill(shape[1:5], (40, 40, 40), frame_only=True)
 image = image[::-1]
 
 # PNG writer

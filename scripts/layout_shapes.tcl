@@ -21,7 +21,7 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    puts $out [box_line macro [$inst getBBox]]
+    puts $out "[box_line macro [$inst getBBox]] [$master getName]"
   } elseif {[$master getType] eq "CORE"} {
     puts $out [box_line cell [$inst getBBox]]
   }
