@@ -3,17 +3,17 @@
 SHELL := /bin/bash
 LEVELS := srp_tile srp_cond srp_top
 THREADS ?= 4
-JOBS ?= 8
+JOBS ?= 12
 PYTHON ?= python3
 
 export THREADS
 
-.PHONY: all test model cases bench mutants early flow-ci floorplan-check picture signoff synth place clean
+.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff synth place clean
 
 all: test
 
 # CI entry point, as the README gives it
-test: model bench mutants flow-ci early floorplan-check
+test: model bench mutants flow-ci early floorplan-check own-checks
 
 # Reference model self-test
 model:
@@ -50,6 +50,13 @@ early: flow-ci
 # Floorplan and scan targets of the placed tile
 floorplan-check: flow-ci
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The project's own checks of what sign-off does not measure, on the placed tile
+own-checks: flow-ci
+	$(PYTHON) scripts/checks/four_state.py
+	$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 3_place
+	LEVEL=srp_tile DATABASE=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/sram_paths.tcl
+	DATABASES=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/floorplan_figures.tcl
 
 # Layout picture of a level's stage, for example: make picture LEVEL=srp_top STAGE=3_place
 # The top is drawn with each partition's own cells inside it.

@@ -499,6 +499,77 @@ There is one clock, named ``clk`` at the port ``clk`` in every mode.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``srp_clock_gate``,
 with ``test_mode`` on the test enable.
 
+Floorplan
+---------
+
+The die is a 5:2 rectangle with the long side west to east, and it is sized
+bottom up. Each partition's core starts at 52% utilization (its synthesized
+cells and macros over its core area), and every partition is as tall as the
+die allows above a south band of 8.7 um. The partitions stand in a row in the
+order of the data flow, with plain channels of about 6 um between them.
+
+.. code-block:: text
+
+    north
+    +------+--------+-------+-------+-------+-------+------+
+    | top  | cond   | tile0 | tile1 | tile2 | tile3 | top  |
+    | west |        |       |       |       |       | east |
+    +------+--------+-------+-------+-------+-------+------+
+    |        top south band (clock spine, reset, test)     |
+    +------------------------------------------------------+
+    south
+
+For a partition core of height ``h`` the row is about ``76.5 + 60,925 / h``
+um wide, where 60,925 um2 is the sum of the five partition cores and 76.5 um
+holds the two regions, the channels and the margins. The die is ``h + 13``
+um tall, so 5:2 asks for ``h`` near 165 um. With 612 rows of 0.27 um the
+partition cores are 165.24 um tall and the die is 446.58 x 178.47 um
+(2.502 to 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells and macros (um2)
+     - Core (um)
+     - Die (um)
+   * - ``srp_tile``
+     - 5,087.5 + 1,404.5
+     - 75.60 x 165.24
+     - 77.76 x 167.40
+   * - ``srp_cond``
+     - 2,899.3 + 4 x 702.2
+     - 66.47 x 165.24
+     - 68.63 x 167.40
+   * - top west region
+     - input buffer, checker, decoder, BIST controller
+     - 8 wide
+     -
+   * - top east region
+     - power map 8.36 x 42 with its 10 um halo, peak search, divider,
+       report formatter
+     - 19 wide
+     -
+   * - top south band
+     - reset synchronizer and pipeline, clock spine, west-east registers
+     - 8.7 tall
+     -
+
+The top's own regions cannot start at 52%. The east region must hold the
+power map with its 10 um halo over the whole height of the partitions, and
+that alone is more area than all of the top's own cells need at 52%, so the
+two regions start near 26%.
+
+Each macro stands flush with an edge of its core, its pins (all on its west
+edge, on M4) facing the logic that uses them, with a 10 um halo on the pin
+side. The tile's delay table stands in the north-east corner, so the phasor
+generators pack against its read-data pins. The conditioner's four macros
+stand two and two in the north-east, both columns facing west with a 14 um
+channel between them for the halo and the collars. The power map stands at
+the east edge of the top's east region. Partition pins are in fixed slots for
+every chain field, the same on the west and east edges, so each ``_in`` pin
+faces its neighbour's ``_out`` pin straight across the channel.
+
 Budgets
 -------
 
