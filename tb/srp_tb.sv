@@ -576,11 +576,18 @@ module srp_tb;
   endtask
 
   // monitor
+  // The block starts in an unknown state, so its ports mean nothing until the
+  // power-on reset has been released.
+  bit powered_up = 1'b0;
+
   always @(posedge clk) begin
     if (out_ready !== 1'b1) ready_low_edges++;
     watch_reset();
-    watch_west();
-    watch_east();
+    if (rst_n === 1'b1) powered_up = 1'b1;
+    if (powered_up) begin
+      watch_west();
+      watch_east();
+    end
     watch_time();
   end
 
