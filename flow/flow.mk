@@ -20,6 +20,17 @@ PARTITIONS_srp_top = srp_cond srp_tile
 PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef \
   $(foreach corner,slow typical fast,build/$(partition)/views/$(partition)_$(corner).lib))
 
+# Layout views for the GDS: the kit's technology and cells, every fakeram,
+# and the partitions' abstracts and final GDS
+KIT = $(FLOW_HOME)/platforms/asap7
+PARTITION_LAYOUTS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef build/$(partition)/6_final.gds)
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(sort $(wildcard $(KIT)/lef/fakeram*.lef)) $(filter %.lef,$(PARTITION_LAYOUTS))
+GDS_FILES = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(filter %.gds,$(PARTITION_LAYOUTS))
+
+# The top's clock spine is its own, so the partitions' trees do not depend on it.
+CLOCK_FILES = flow/scripts/clock.tcl $(if $(PARTITIONS_$(LEVEL)),flow/scripts/clock_spine.tcl)
+
 LEVEL_FILES = flow/levels/$(LEVEL).tcl flow/scripts/kit.tcl
 OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
 SDC_FILES = $(wildcard constraints/$(LEVEL)/*.sdc)
@@ -28,13 +39,16 @@ STAMPS = $(BUILD)/stamps
 RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place views partition_views FORCE
+.PHONY: synth floorplan pdn place cts route finish views partition_views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
 # A stage is redone when the checksum of its inputs changes. The stamp is
@@ -58,8 +72,20 @@ $(STAMPS)/pdn.md5: $(BUILD)/2_1_floorplan.odb FORCE
 $(STAMPS)/place.md5: $(BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,place,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(BUILD)/2_2_pdn.odb)
 
-$(STAMPS)/views.md5: $(BUILD)/3_place.odb FORCE
-	$(call stamp,views,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/views.tcl $(BUILD)/3_place.odb)
+$(STAMPS)/cts.md5: $(BUILD)/3_place.odb FORCE
+	$(call stamp,cts,$(OPENROAD_FILES) $(SDC_FILES) $(CLOCK_FILES) flow/scripts/cts.tcl $(BUILD)/3_place.odb)
+
+$(STAMPS)/route.md5: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,route,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/route.tcl $(BUILD)/4_cts.odb)
+
+$(STAMPS)/finish.md5: $(BUILD)/5_route.odb FORCE
+	$(call stamp,finish,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/finish.tcl $(BUILD)/5_route.odb)
+
+$(STAMPS)/gds.md5: $(BUILD)/6_final.odb FORCE
+	$(call stamp,gds,flow/scripts/gds.py $(BUILD)/6_final.def $(PARTITION_LAYOUTS))
+
+$(STAMPS)/views.md5: $(BUILD)/6_final.odb FORCE
+	$(call stamp,views,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef)
 
 # Runs one stage into its log and prints its run time.
 define run_stage
@@ -83,6 +109,23 @@ $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.md5
 $(BUILD)/3_place.odb: $(STAMPS)/place.md5
 	$(call run_stage,3_place,$(OPENROAD) flow/scripts/place.tcl)
 
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+	$(call run_stage,4_cts,$(OPENROAD) flow/scripts/cts.tcl)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.md5
+	$(call run_stage,5_route,$(OPENROAD) flow/scripts/route.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.md5
+	$(call run_stage,6_final,$(OPENROAD) flow/scripts/finish.tcl)
+
+# The cells come from the kit's GDS and the partitions' from their own final
+# GDS. The fakerams have no layout in the kit and stay empty.
+$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	$(call run_stage,6_gds,klayout -zz -r flow/scripts/gds.py \
+	  -rd design=$(LEVEL) -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)")
+
 # One session a view, so that each timing view keeps its own corner's delays
 $(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views.md5
 	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/scripts/views.tcl)
@@ -92,6 +135,6 @@ $(BUILD)/views/$(LEVEL)_%.lib: $(STAMPS)/views.md5
 
 partition_views: FORCE
 	@$(foreach partition,$(PARTITIONS_$(LEVEL)),$(MAKE) --no-print-directory -f flow/flow.mk \
-	  LEVEL=$(partition) BUILD=build/$(partition) RTL_FILES="$(RTL_$(partition))" views &&) true
+	  LEVEL=$(partition) BUILD=build/$(partition) RTL_FILES="$(RTL_$(partition))" views finish &&) true
 
 FORCE:

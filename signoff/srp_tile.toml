@@ -48,6 +48,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tile_id is tied off at the top, to a different constant for each placement of the tile"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

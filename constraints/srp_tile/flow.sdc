@@ -10,3 +10,7 @@ source [file join [file dirname [info script]] ports.sdc]
 # bist_mode in shift at 10 ns. Their own setup paths at 889 ps are therefore
 # left out, while the paths through the scan and BIST muxes stay timed.
 set_false_path -setup -from [get_ports {test_mode scan_en bist_mode}]
+
+# tile_id is tied off at the top, and its setup paths are left out as in
+# func.sdc and bist.sdc.
+set_false_path -setup -from [get_ports tile_id]

@@ -15,40 +15,42 @@ set scan_exclude {}
 
 # Floorplan
 # The core holds 52% of cells and macros: (2,899.3 um2 of cells + 4 x 702.2 um2
-# of fakeram_256x64) / 0.52 = 10,978 um2. With 555 rows (149.85 um) this is
-# 73.3 um wide, rounded up to 1,357 sites (73.278 um).
-set core_rows 555
-set core_sites 1357
+# of fakeram_256x64) / 0.52 = 10,977 um2. With the tile's 612 rows (165.24 um)
+# this is 66.43 um wide, rounded up to 1,231 sites (66.474 um).
+set core_rows 612
+set core_sites 1231
 set core_margin 1.08
 
-# Four macros of 42 um do not fit in one column of a 150 um core, so they
-# stand two and two in the north-east corner, both columns facing west. The
-# channel between the columns takes the east pair's 10 um halo and 4 um of
-# collar logic. Banks go by name: bank 0 in the east column, bank 1 in the west.
+# Four macros of 42 um do not fit in one column of a 165 um core, and every
+# macro must lie on an edge of the core. Three stand in a column at the east
+# edge, from the north-east corner down to 38 um, above the east pins. The
+# fourth stands at the north edge west of them, across a channel that takes
+# the east column's 10 um halo and 4 um of collar logic. Every macro faces
+# west. Bank 1 lies along the north edge and bank 0 below it in the column.
+# Stacked macros stand 1.152 um apart, because a wire to the lowest read pin
+# of one otherwise breaks the M4 spacing to the one below. The gap is two
+# steps of 0.576 um, the common track pitch, so that the pins stay on their
+# M4 tracks, which the router needs.
 set macro_channel 14
+set macro_gap 1.152
 proc place_level_macros {block} {
-  global macro_channel
+  global macro_channel macro_gap
   set core [$block getCoreArea]
   set units [$block getDbUnitsPerMicron]
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend names [$inst getName]
-    }
-  }
-  set x [$core xMax]
-  foreach {upper lower} [lsort $names] {
-    set master [[$block findInst $upper] getMaster]
-    set x [expr {$x - [$master getWidth]}]
-    set y [$core yMax]
-    foreach name [list $upper $lower] {
-      set inst [$block findInst $name]
-      set y [expr {$y - [$master getHeight]}]
-      place_macro -macro_name [$inst getName] -orientation R0 -exact \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-      keep_pin_side_clear $block $inst
-    }
-    set x [expr {$x - round($macro_channel * $units)}]
+  set master [[$block findInst u_ram_b0e.g_ram.u_macro] getMaster]
+  set width [$master getWidth]
+  set step [expr {[$master getHeight] + round($macro_gap * $units)}]
+  set east [expr {[$core xMax] - $width}]
+  set west [expr {$east - round($macro_channel * $units) - $width}]
+  set north [expr {[$core yMax] - [$master getHeight]}]
+  foreach {name x y} [list \
+      u_ram_b1e.g_ram.u_macro $west $north \
+      u_ram_b1o.g_ram.u_macro $east $north \
+      u_ram_b0e.g_ram.u_macro $east [expr {$north - $step}] \
+      u_ram_b0o.g_ram.u_macro $east [expr {$north - 2 * $step}]] {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    keep_pin_side_clear $block [$block findInst $name]
   }
 }
 
@@ -63,6 +65,21 @@ set pdn_pin_layers {M6}
 
 # Placement
 set place_density 0.65
-set setup_margin 0
+# Global-route parasitics cost the slow corner 40 to 60 ps against the
+# placement estimate, so repair aims 20 ps beyond the clock.
+set setup_margin 20
 set max_utilization 80
 set max_displacement {27 27}
+
+# Clock tree
+# The memories need 50 ps of hold on every input at every corner, so they
+# are clocked 60 ps ahead of the registers that drive them at the fast
+# corner, within 10 ps. At the slow corner that is about twice as much.
+set memory_clock_lead 60
+set memory_clock_tolerance 10
+set hold_margin 10
+
+# Routing
+set routing_top_layer M6
+set route_adjustment 0.25
+set route_start_slack -40

@@ -17,10 +17,11 @@ set scan_exclude {}
 
 # Floorplan
 # The core holds 52% of cells and macro: (5,087.5 um2 of cells + 1,404.5 um2
-# of fakeram_256x128) / 0.52 = 12,485 um2. With 555 rows (149.85 um) this is
-# 83.3 um wide, rounded up to 1,543 sites (83.322 um).
-set core_rows 555
-set core_sites 1543
+# of fakeram_256x128) / 0.52 = 12,485 um2. Both partitions have 612 rows
+# (165.24 um), the height at which the top's die comes out 5:2. The tile is
+# then 75.56 um wide, rounded up to 1,400 sites (75.600 um).
+set core_rows 612
+set core_sites 1400
 set core_margin 1.08
 
 # The delay table stands in the north-east corner with its pins facing west,
@@ -51,6 +52,21 @@ set pdn_pin_layers {M6}
 
 # Placement
 set place_density 0.65
-set setup_margin 0
+# Global-route parasitics cost the slow corner 40 to 60 ps against the
+# placement estimate, so repair aims 20 ps beyond the clock.
+set setup_margin 20
 set max_utilization 80
 set max_displacement {27 27}
+
+# Clock tree
+# The memories need 50 ps of hold on every input at every corner, so they
+# are clocked 60 ps ahead of the registers that drive them at the fast
+# corner, within 10 ps. At the slow corner that is about twice as much.
+set memory_clock_lead 60
+set memory_clock_tolerance 10
+set hold_margin 10
+
+# Routing
+set routing_top_layer M6
+set route_adjustment 0.25
+set route_start_slack -40

@@ -21,15 +21,15 @@ set scan_exclude {u_reset.u_sync.*}
 # 0.576 um grid, the common pitch of the M1 to M7 tracks, so that their pins
 # stay on the top's tracks. In um, from the core edge at 1.08:
 #   west region 8 and channel 6, rounded up to the grid: conditioner at 15.552
-#   conditioner 75.438 + 6 = 81.438, rounded up to a step of 81.792
-#   tile 85.482 + 6 = 91.482, rounded up to a step of 91.584
-#   tile 3 ends at 457.578, then a channel of 6 and an east region of 19
-#   (the power map of 8.36 with its 10 um halo), to 482.578
-# That is 8,917 sites (481.518 um). The band is 8.712 um tall, so the
-# partitions stand at 9.792 and end at 161.802, inside 596 rows (160.92 um)
-# that reach 162.0.
-set core_rows 596
-set core_sites 8917
+#   conditioner 68.634 + 6 = 74.634, rounded up to a step of 74.880
+#   tile 77.760 + 6 = 83.760, rounded up to a step of 84.096
+#   tile 3 ends at 420.480, then a channel of 6 and an east region of 19
+#   (the power map of 8.36 with its 10 um halo), to 445.480
+# That is 8,230 sites (444.420 um). The band is 8.712 um tall, so the
+# partitions stand at 9.792 and end at 177.192, inside 653 rows (176.31 um)
+# that reach 177.39. The die is 446.58 by 178.47 um, 2.502 to 1.
+set core_rows 653
+set core_sites 8230
 set core_margin 1.08
 set partition_grid 0.576
 set partition_order {u_cond u_tile0 u_tile1 u_tile2 u_tile3}
@@ -90,4 +90,25 @@ set setup_margin 0
 set max_utilization 80
 # Repair buffers on nets that cross a partition start out over it and must
 # move to a free row, at worst the full height of a partition away.
-set max_displacement {50 160}
+set max_displacement {50 170}
+
+# Clock tree
+# The memories need 50 ps of hold on every input at every corner, so they
+# are clocked 60 ps ahead of the registers that drive them at the fast
+# corner, within 10 ps. At the slow corner that is about twice as much.
+set memory_clock_lead 60
+set memory_clock_tolerance 10
+set hold_margin 10
+# The spine has a repeater every 75 um, and every tap is brought within
+# 10 ps of the latest at the slow corner.
+set spine_step 75
+set spine_tolerance 10
+# The tree builder leaves alone a net that one of its own buffers drives, so
+# the region taps are of a kind that it does not use.
+set clock_tap_buffer BUFx16f_ASAP7_75t_R
+
+# Routing
+# Signals and clocks stay on M7 and below. M8 and M9 carry only the power grid.
+set routing_top_layer M7
+set route_adjustment 0.25
+set route_start_slack -40

@@ -11,12 +11,17 @@ set flavour_suffix {RVT R LVT L SLVT SL}
 set corner_tags {slow SS typical TT fast FF}
 
 # Cell Liberty of one corner, all flavours
+# SIMPLE_RVT_FF lies in the kit twice, as 211120 and as 250407, and a glob
+# reads it twice. Each part is read once, in the issue that sign-off reads.
+set lib_issues {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 proc cell_libs {corner} {
-  global lib_dir flavours corner_tags
+  global lib_dir flavours corner_tags lib_issues
   set tag [dict get $corner_tags $corner]
   set files {}
   foreach flavour $flavours {
-    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavour}_${tag}_nldm_*]]
+    dict for {part issue} $lib_issues {
+      lappend files $lib_dir/asap7sc7p5t_${part}_${flavour}_${tag}_nldm_$issue
+    }
   }
   return $files
 }
@@ -29,6 +34,11 @@ foreach flavour $flavours {
 
 # Cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DLL* DHL*}
+
+# Clock tree cells, and the buffer that delays a memory's clock
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set memory_clock_buffer BUFx4_ASAP7_75t_R
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}

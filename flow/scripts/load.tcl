@@ -6,21 +6,40 @@ set build $::env(BUILD)
 source flow/levels/$level.tcl
 set_thread_count $::env(THREADS)
 
-# One corner a session, the slow one unless named. Cell Liberty goes first,
-# so that the SDC is read in ps and fF.
+# One corner a session, the slow one unless named, except in the stages from
+# the clock tree on, which set corners to {slow fast} before sourcing this
+# file. Cell Liberty goes first, so that the SDC is read in ps and fF. The
+# macros have only a typical view, which serves every corner.
 set corner slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corner $::env(CORNER)
 }
+if {![info exists corners]} {
+  set corners [list $corner]
+}
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [cell_libs $corner] {
-  read_liberty $lib
+set corner_args {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  # The FF views split the XOR, XNOR and half-adder arcs by sense where SS
+  # does not, and STA warns on each arc (STA-1111). The macros' one view is
+  # read for each corner and warned about the second time (STA-1140).
+  suppress_message STA 1111
+  suppress_message STA 1140
 }
-foreach macro $macro_cells {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach partition $partitions {
-  read_liberty build/$partition/views/${partition}_$corner.lib
+foreach corner_name $corners {
+  if {[llength $corners] > 1} {
+    set corner_args [list -corner $corner_name]
+  }
+  foreach lib [cell_libs $corner_name] {
+    read_liberty {*}$corner_args $lib
+  }
+  foreach macro $macro_cells {
+    read_liberty {*}$corner_args $lib_dir/$macro.lib
+  }
+  foreach partition $partitions {
+    read_liberty {*}$corner_args build/$partition/views/${partition}_$corner_name.lib
+  }
 }
 
 proc load_views {} {
@@ -56,4 +75,22 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   # Clock nets are estimated on M5 at 19 ohm/um, against the platform's 51.
   set_wire_rc -clock -layer M5
+}
+
+# Setup and hold slack of every corner of the session, in ps
+proc report_corner_slack {file_name} {
+  global corners
+  set report [open $file_name w]
+  puts $report [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner_name $corners {
+    set scene [sta::find_scene $corner_name]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $report [format "%-8s %10.2f %10.2f %10.2f %10.2f" $corner_name {*}$values]
+  }
+  close $report
+  puts [exec cat $file_name]
 }

@@ -18,8 +18,10 @@ set chain_fields {
   bi_addr 8 bi_value 1 bi_write 1 bi_valid 1
   cf_data 32 cf_index 12 cf_kind 2 cf_valid 1
 }
+# Slots are four M4 tracks apart, so the chain pins end at 32.5 um and leave
+# the east edge above them to the conditioner's macro column.
 set first_slot_track 84
-set slot_tracks 8
+set slot_tracks 4
 
 proc track_position {track} {
   global track_offset track_pitch

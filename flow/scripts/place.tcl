@@ -13,6 +13,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 source flow/scripts/scan_stitch.tcl
 
+# Port buffers
+# Every port meets a buffer first. They go in after the chains are stitched,
+# because the stitching takes over the buffer that drives each scan_out.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
