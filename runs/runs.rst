@@ -46,6 +46,51 @@ macros excluded.
      - not routed
      - not routed
      - 931
+   * - R3
+     - ``srp_tile``
+     - placement, 5:2 outline
+     - +20.2
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 5,683
+   * - R3
+     - ``srp_cond``
+     - placement, 5:2 outline
+     - +21.6
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 3,254
+   * - R3
+     - ``srp_top``
+     - placement, 5:2 outline
+     - +32.2
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 1,042
+   * - R3
+     - ``srp_cond``
+     - clock tree; detailed route stopped
+     - +10.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 2
+     - 3,531
+   * - R3
+     - ``srp_tile``
+     - GDS, whole sign-off run
+     - -436 (sign-off, from ``tile_id``); +24.3 (flow)
+     - -7,937 (sign-off)
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 6,058
 
 Records
 -------
@@ -54,3 +99,5 @@ Records
   cell counts against the estimates, and the choice of ``LANES``.
 - ``r2_mutants.rst``: first mutant runs of every level and the tests they
   led to.
+- ``r3_tile_signoff.rst``: the 5:2 outline, the clock trees, and the first
+  routed tile with its first whole sign-off run.

@@ -11,26 +11,28 @@ steering tile partition, nine SRAMs, memory BIST and scan.
 
 ![Top level after placement](runs/pictures/srp_top_place.png)
 
-The design is **not signed off**. Placement holds timing at every level; the
-clock trees, routing and sign-off runs come next, and the open items stand in
-`signoff/pending`.
+The design is **not signed off**. Every level is placed with timing met at
+the slow corner, the steering tile is routed to GDS with its first whole
+sign-off run, and the conditioner and the top are still to be routed. The open
+items stand in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 889 ps | placed WNS tile +3.2 ps, conditioner +2.9 ps, top +57.9 ps (ideal clocks) | R1 |
+| Clock at SS | 889 ps | placed WNS tile +20.2 ps, conditioner +21.6 ps, top +32.2 ps (ideal clocks); routed tile +24.3 ps by the flow, -436 ps by sign-off from the tied-off `tile_id` (now excluded, not rerun) | R3 |
+| Hold at FF | no violation | routed tile +0.8 ps (sign-off) | R3 |
 | Window throughput | at most 56,250 cycles a window | 16,384 | testbench `test=workload` |
 | Latency, last sample to report | at most 16,480 cycles, same for every window | 16,463, spread 0 | testbench, all runs |
 | March C- on all nine macros | at most 12,000 cycles, pass/fail per macro | 2,826 cycles, each planted fault reported at its macro | testbench `test=bist`, `test=bist_fault` |
 | Scan | at most 16 chains, none over 3,000 flops | 16 chains, longest 1,933 | R1 |
-| SLVT share | at most 28% of cells | 20.6% tile, 14.9% conditioner, 23.4% top (synthesis) | R1 |
-| Outline | 5:2, long side west to east | 2.97:1 in R1, being resized | R1 |
-| Starting utilization | 52% | 52.0% tile and conditioner, 25.9% top regions | R1 |
-| Channels between partitions | at most 12 um | 6.1 to 6.4 um | R1 |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | not routed yet | |
-| SRAM path setup slack with BIST | at least 50 ps | not measured yet | |
-| Static IR drop | at most 3% a rail | not run yet | |
+| SLVT share | at most 28% of cells | 17.0% tile, 11.3% conditioner, 18.3% top (placed) | R3 |
+| Outline | 5:2, long side west to east | 446.58 x 178.47 um, 2.502:1 | R3 |
+| Starting utilization | 52% | 52.0% tile and conditioner, 23.5% top regions (open) | R3 |
+| Channels between partitions | at most 12 um | 6.25 to 6.34 um | R3 |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, no DRC or router marker; others not routed | R3 |
+| SRAM path setup slack with BIST | at least 50 ps | tile 110 ps out of the macro and 505 ps into it (placed, estimated parasitics); conditioner 171 ps, power map 368 ps | `scripts/checks/sram_paths.tcl` on R3 |
+| Static IR drop | at most 3% a rail (1% a partition) | tile 0.43% | R3 |
 | Cells | about 126,000 as placed | 179,341 synthesized (tile 37,283 x 4, conditioner 20,601, top 5,608) | R1 |
 
 Runs are recorded in `runs/runs.rst`, each with its record.
