@@ -43,15 +43,21 @@ Clock trees and routing
      - +10.4
      - +7.6
      -
-   * - conditioner, routed
+   * - conditioner, routed (first attempt)
      -
      -
      - 2, route stopped
+   * - conditioner, routed (second attempt)
+     - +12.8
+     - +2.7
+     - 0
 
 The flow's figures use the parasitics of the routed database. The
-conditioner's detailed route ended with two violations that it could not
-clear in its stubborn-tile iterations, so its finish stage did not run. The
-top has not gone past placement.
+conditioner's first detailed route ended with two violations that it could
+not clear in its stubborn-tile iterations. A second attempt, after the clock
+tree was rebuilt with the committed flow, routed with no violation; its
+finish stage and a sign-off run are still to come. The top has not gone past
+placement.
 
 First sign-off run of the tile
 ------------------------------

@@ -83,6 +83,15 @@ macros excluded.
      - 2
      - 3,531
    * - R3
+     - ``srp_cond``
+     - routed, second attempt
+     - +12.8
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 3,552
+   * - R3
      - ``srp_tile``
      - GDS, whole sign-off run
      - -436 (sign-off, from ``tile_id``); +24.3 (flow)

@@ -13,7 +13,7 @@ steering tile partition, nine SRAMs, memory BIST and scan.
 
 The design is **not signed off**. Every level is placed with timing met at
 the slow corner, the steering tile is routed to GDS with its first whole
-sign-off run, and the conditioner and the top are still to be routed. The open
+sign-off run, the conditioner is routed, and the top is still to be routed. The open
 items stand in `signoff/pending`.
 
 ## Targets
@@ -30,7 +30,7 @@ items stand in `signoff/pending`.
 | Outline | 5:2, long side west to east | 446.58 x 178.47 um, 2.502:1 | R3 |
 | Starting utilization | 52% | 52.0% tile and conditioner, 23.5% top regions (open) | R3 |
 | Channels between partitions | at most 12 um | 6.25 to 6.34 um | R3 |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, no DRC or router marker; others not routed | R3 |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6, no DRC or router marker; conditioner routed with no router marker; top not routed | R3 |
 | SRAM path setup slack with BIST | at least 50 ps | tile 110 ps out of the macro and 505 ps into it (placed, estimated parasitics); conditioner 171 ps, power map 368 ps | `scripts/checks/sram_paths.tcl` on R3 |
 | Static IR drop | at most 3% a rail (1% a partition) | tile 0.43% | R3 |
 | Cells | about 126,000 as placed | 179,341 synthesized (tile 37,283 x 4, conditioner 20,601, top 5,608) | R1 |
