@@ -25,7 +25,7 @@ PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/
 KIT = $(FLOW_HOME)/platforms/asap7
 PARTITION_LAYOUTS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef build/$(partition)/6_final.gds)
 GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(sort $(wildcard $(KIT)/lef/fakeram*.lef)) $(filter %.lef,$(PARTITION_LAYOUTS))
+  $(sort $(wildcard $(KIT)/lef/fakeram*.lef)) $(abspath $(filter %.lef,$(PARTITION_LAYOUTS)))
 GDS_FILES = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(filter %.gds,$(PARTITION_LAYOUTS))
 
 # The top's clock spine is its own, so the partitions' trees do not depend on it.

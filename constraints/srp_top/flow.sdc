@@ -10,3 +10,15 @@ source [file join [file dirname [info script]] ports.sdc]
 # bist_mode in shift at 10 ns. Their own setup paths at 889 ps are therefore
 # left out, while the paths through the scan and BIST muxes stay timed.
 set_false_path -setup -from [get_ports {test_mode scan_en bist_mode}]
+
+# Ideal clocks before the tree
+# Until the top's tree is built, its own registers and its port budgets are
+# given the tile's insertion delay at the slow corner (388 ps, the
+# max_clock_tree_path of its timing view), and the partitions' clock pins
+# none, because their timing views hold their own trees. The tree then
+# balances the top's registers against the partitions, and propagated clocks
+# replace these latencies.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 388 [get_clocks clk]
+  set_clock_latency 0 [get_pins {u_cond/clk u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}]
+}

@@ -12,14 +12,14 @@ set core [$block getCoreArea]
 set band_middle [expr {double([$core yMin]) / $units + $band_height / 2}]
 set band_top [expr {double([$core yMin]) / $units + $band_height - 0.5}]
 
-# Insertion delay of a partition at one corner, from the max_clock_tree_path
-# of its timing view. That is the arrival at its latest register, and the
-# registers at its pins come late on its tree, after those behind clock gates.
+# Insertion delay of a partition at one corner, the max_clock_tree_path that
+# the views stage keeps in a comment on the clk pin of its timing view. That
+# is the arrival at its latest register, and the registers at its pins come
+# late on its tree, after those behind clock gates.
 proc partition_insertion {partition corner_name} {
   set view build/$partition/views/${partition}_$corner_name.lib
-  if {![regexp {pin\s*\(\s*"?clk"?\s*\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([-0-9.]+)"\)} \
-      [exec cat $view] -> delay]} {
-    error "$view gives no max_clock_tree_path on clk"
+  if {![regexp {max_clock_tree_path ([-0-9.]+)} [exec cat $view] -> delay]} {
+    error "$view gives no max_clock_tree_path"
   }
   return $delay
 }
@@ -86,7 +86,7 @@ dict for {region sinks} $region_sinks {
 # Spine
 set root [inst_name [insert_buffer -buffer_cell $clock_root_buffer -net clk \
   -load_pins [get_pins [lmap tap [dict keys $taps] {string cat $tap/A}]] \
-  -location [list $clock_port_x $band_middle] -buffer_name clock_spine_root \
+  -location [list $clock_port_x $band_middle] -buffer_name clock_spine_root_buffer \
   -net_name clock_spine_root]]
 foreach side {west east} {
   set direction [expr {$side eq "west" ? -1 : 1}]
@@ -106,7 +106,7 @@ foreach side {west east} {
     }
     set buffer [inst_name [insert_buffer -buffer_cell $clock_root_buffer -net $net \
       -load_pins [get_pins $beyond] -location [list $x $band_middle] \
-      -buffer_name clock_spine_${side}_$repeater -net_name clock_spine_${side}_$repeater]]
+      -buffer_name clock_spine_buffer_${side}_$repeater -net_name clock_spine_${side}_$repeater]]
     set net [[[[$block findInst $buffer] findITerm Y] getNet] getName]
     incr repeater
   }
@@ -121,6 +121,10 @@ estimate_parasitics -placement
 # Balance
 # Each tap's registers arrive at the pin arrival plus the partition's
 # insertion delay, or at the mean arrival of the region's own registers.
+# Against the extracted top, the placement estimate at the M5 rate ran 25 to
+# 90 ps late on the clock, the most at the far taps, and global-route
+# parasitics ran later still. At half the M5 resistance and capacitance it
+# runs 10 to 30 ps late, evenly enough to balance the taps on.
 proc tap_arrival {properties corner_name} {
   if {[dict get $properties kind] eq "partition"} {
     set name [dict get $properties name]
@@ -130,6 +134,8 @@ proc tap_arrival {properties corner_name} {
   return [mean_arrival [dict get $properties sinks] $corner_name]
 }
 
+set_wire_rc -clock -resistance 0.00965 -capacitance 0.0858
+estimate_parasitics -placement
 set target 0.0
 dict for {tap properties} $taps {
   set target [expr {max($target, [tap_arrival $properties slow])}]
@@ -141,7 +147,7 @@ dict for {tap properties} $taps {
   set location [list [dict get $properties x] $band_middle]
   while {$target - [tap_arrival $properties slow] > $spine_tolerance && $buffers < 24} {
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $tap/A] \
-      -location $location -buffer_name ${tap}_delay$buffers -net_name ${tap}_delay$buffers
+      -location $location -buffer_name ${tap}_delay$buffers -net_name ${tap}_delayed$buffers
     estimate_parasitics -placement
     incr buffers
   }
@@ -150,3 +156,4 @@ dict for {tap properties} $taps {
 }
 close $spine_report
 puts [exec cat $reports/4_cts_spine.txt]
+set_wire_rc -clock -layer M5

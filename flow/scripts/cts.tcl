@@ -90,7 +90,7 @@ foreach inst $memories {
   connect_pin [[[[$block findInst [file dirname [lindex $registers 0]]] findITerm CLK] getNet] getName] $name/clk
   estimate_parasitics -placement
   set first [inst_name [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
-    -location $location -buffer_name ${name}_clock -net_name ${name}_clock]]
+    -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
   estimate_parasitics -placement
   for {set round 0} {$round < 16} {incr round} {
     set lead [memory_lead $name $registers fast]
@@ -105,7 +105,7 @@ foreach inst $memories {
       connect_pin [$parent getName] $first/A
     } elseif {$lead > $memory_clock_lead + $memory_clock_tolerance} {
       insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
-        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
     } else {
       break
     }

@@ -83,6 +83,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A net named like an instance makes the SPEF name map ambiguous, and the
+# net then reads as unrouted in sign-off.
+set inst_names [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $inst_names [$net getName]]} {
+    lappend problems "net [$net getName] has the name of an instance"
+  }
+}
+
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     lappend problems "$net has parts that do not reach the grid"

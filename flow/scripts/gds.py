@@ -23,9 +23,29 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# A partition's GDS brings via cells named as those of this DEF, which
+# overwrite them, so each pair must be drawn alike.
+def drawing(cell):
+    owner = cell.layout()
+    shapes = []
+    for index in owner.layer_indexes():
+        if not cell.shapes(index).is_empty():
+            info = owner.get_info(index)
+            shapes.append((info.layer, info.datatype, cell.bbox_per_layer(index).to_s(),
+                           cell.shapes(index).size()))
+    return sorted(shapes)
+
+errors = []
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in gds_files.split():
+    incoming = pya.Layout()
+    incoming.read(gds)
+    for cell in incoming.each_cell():
+        here = layout.cell(cell.name)
+        if cell.name.startswith("VIA_") and here is not None and drawing(here) != drawing(cell):
+            errors.append(f"via cell {cell.name} of {gds} differs from that of {def_file}")
     layout.read(gds, gds_options)
 
 final = pya.Layout()
@@ -34,7 +54,6 @@ final_top = final.create_cell(design)
 final_top.copy_tree(top)
 
 # Checks
-errors = []
 allowed = re.compile(allow_empty) if allow_empty else None
 for cell in final.each_cell():
     if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):

@@ -11,5 +11,29 @@ if {$::env(VIEW) eq "lef"} {
   set ::clock_tree_built 1
   read_constraints
   read_spef $build/6_final.spef
-  write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+  set view $build/views/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+  # The arcs of the model already hold the partition's own clock latency,
+  # and OpenSTA applies the clk pin's min and max_clock_tree_path on top of
+  # them at the top. At the tile's inputs that took some 200 ps from setup
+  # and gave some 400 ps to hold against flat timing. The two groups go, and
+  # their values stay in a comment for the top's clock spine.
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set delays {}
+  foreach kind {min max} {
+    set pattern [format {\n\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("[-0-9.]+"\);\s*\}\s*\}} $kind]
+    if {![regexp $pattern $text -> delay] || ![regsub $pattern $text {} text]} {
+      error "$view has no ${kind}_clock_tree_path on clk"
+    }
+    lappend delays "${kind}_clock_tree_path $delay"
+  }
+  if {![regsub {pin\("clk"\) \{} $text "pin(\"clk\") \{\n      /* insertion delay, rise: [join $delays {, }] */" text]} {
+    error "$view has no clk pin"
+  }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
 }
