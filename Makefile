@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 export THREADS
 
-.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff synth place clean
+.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff layouts final-checks synth place clean
 
 all: test
 
@@ -23,10 +23,10 @@ model:
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
-# Lock, design description and testbench at every level
+# Lock, design description, testbench and its coverage at every level
 bench:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/checks/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage --out build/checks/$$level.bench || exit 1; \
 	done
 
 # Mutants of every level, with the top-level testbench
@@ -57,6 +57,48 @@ own-checks: flow-ci
 	$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 3_place
 	LEVEL=srp_tile DATABASE=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/sram_paths.tcl
 	DATABASES=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/floorplan_figures.tcl
+
+# Every level from its RTL to GDS, the partitions' abstracts and timing
+# views, a whole sign-off run of each level in order, and the project's own
+# checks on the final layouts. Every step runs, and the target fails if any
+# failed. A sign-off run whose every miss stands in signoff/pending ends
+# SIGNOFF OPEN and passes here.
+signoff:
+	@status=0; \
+	$(MAKE) layouts || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) || status=1; \
+	done; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+layouts:
+	$(MAKE) -f flow/flow.mk LEVEL=srp_tile finish views
+	$(MAKE) -f flow/flow.mk LEVEL=srp_cond finish views
+	$(MAKE) -f flow/flow.mk LEVEL=srp_top finish
+
+# The project's own checks on the final layouts and the sign-off runs'
+# netlists and parasitics. Each runs, and the target fails if any failed.
+FINAL_CHECKS = \
+  "$(PYTHON) scripts/checks/four_state.py" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 6_final" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_cond --stage 6_final" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_top --stage 6_final" \
+  "LEVEL=srp_tile DATABASE=build/srp_tile/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "LEVEL=srp_cond DATABASE=build/srp_cond/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "LEVEL=srp_top DATABASE=build/srp_top/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "DATABASES='build/srp_tile/6_final.odb build/srp_cond/6_final.odb build/srp_top/6_final.odb' openroad -exit -no_init scripts/checks/floorplan_figures.tcl" \
+  "sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl" \
+  "sta -no_init -no_splash -exit scripts/checks/clock_levels.tcl" \
+  "$(PYTHON) scripts/checks/ir_sum.py"
+final-checks:
+	@mkdir -p build/checks; failed=""; \
+	for command in $(FINAL_CHECKS); do \
+	  echo "== $$command"; \
+	  bash -c "$$command" || failed="$$failed\n  $$command"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "final checks failed:$$failed"; exit 1; fi; \
+	echo "final checks: all passed"
 
 # Layout picture of a level's stage, for example: make picture LEVEL=srp_top STAGE=3_place
 # The top is drawn with each partition's own cells inside it.

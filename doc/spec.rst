@@ -568,7 +568,13 @@ stand two and two in the north-east, both columns facing west with a 14 um
 channel between them for the halo and the collars. The power map stands at
 the east edge of the top's east region. Partition pins are in fixed slots for
 every chain field, the same on the west and east edges, so each ``_in`` pin
-faces its neighbour's ``_out`` pin straight across the channel.
+faces its neighbour's ``_out`` pin straight across the channel. The
+partitions' scan pins stand at the foot of their west and east edges, just
+above the south band, and the top's ``scan_in`` and ``scan_out`` ports take
+the lowest slots of the west and east edges (on the east edge, the lowest
+above the power map and its halo). Each scan net then runs along the band,
+whose rows hold its repeaters, since no cell of the top can stand over a
+partition or in a channel.
 
 Budgets
 -------

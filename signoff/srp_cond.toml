@@ -53,3 +53,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# The fail map is nine bits wide in every partition, one bit a macro. The
+# conditioner owns bits 3:0 and passes the tiles' bits 8:4 as zeros, which
+# the tiles fill in along the chain.
+[[allow]]
+what = "constant_output"
+names = ["bs_fail_out[4]", "bs_fail_out[5]", "bs_fail_out[6]", "bs_fail_out[7]", "bs_fail_out[8]"]
+reason = "bits 8:4 of the BIST fail map belong to the tiles, which fill them in along the chain; the conditioner drives them low"

@@ -58,3 +58,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# Synthesis turns each quarter-wave table into a read-only memory and takes
+# the generator's output registers into its read port, so the flops hold the
+# table's rising and falling values ahead of the quadrant's sign and swap.
+[[retimed]]
+registers = ["g_generator*.u_generator.cosine*", "g_generator*.u_generator.sine*"]
+reason = "Yosys moves the phasor output registers into the quarter-wave tables' read ports, ahead of the quadrant mux (u_phasor.rising and falling in the netlist)"
+
+# Synthesis maps the ring's 64 words of 47 bits as a memory and names its
+# flops by two banks of 32 words, u_ring.ring[0][0] to ring[1][1503], which
+# match the RTL's ring[word][bit] by name only at words 0 and 1.
+[[retimed]]
+registers = ["u_ring.ring*"]
+reason = "Yosys maps the power ring as a memory and names its flops by bank and flattened bit, not by the RTL's word and bit"

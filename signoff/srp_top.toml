@@ -42,16 +42,18 @@ model = ["tb/models/fakeram_256x64.sv", "tb/models/srp_fakeram_model.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv", "tb/models/srp_fakeram_model.sv"]
 
-# Scan ports outside shift: the west and east stream budgets of their edges
+# Scan ports outside shift, where they carry nothing: 25% of the period,
+# what a path from the die's edge to a partition's scan port leaves outside
+# (constraints/srp_top/ports.sdc)
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.222]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.222]
 
 [[crossing]]
 scheme = "reset"

@@ -3,6 +3,8 @@
 set clock_period 889
 set west_budget 355
 set east_budget 445
+# Scan ports outside shift, see ports.sdc
+set scan_budget 222
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] ports.sdc]
 

@@ -14,19 +14,33 @@ set_case_analysis 0 [get_pins {u_cond/bs_fail_out[4] u_cond/bs_fail_out[5] u_con
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# West stream, scan inputs and the static controls
-set west_inputs [get_ports {in_valid in_config in_data in_channel in_bin in_window scan_in test_mode scan_en bist_mode}]
+# West stream and the static controls
+set west_inputs [get_ports {in_valid in_config in_data in_channel in_bin in_window test_mode scan_en bist_mode}]
 set_input_delay {*}$outside -max $west_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max $west_budget [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# East stream and scan outputs
-set east_outputs [get_ports {out_valid out_data scan_out}]
+# East stream
+set east_outputs [get_ports {out_valid out_data}]
 set_output_delay {*}$outside -max $east_budget $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 set_input_delay {*}$outside -max $east_budget [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# Scan ports
+# In shift they have 40% of the period outside, as every port. In func and
+# bist they carry nothing: scan_en is 0, so the flops ignore their scan
+# inputs, and scan_out is not read. They keep a bound there all the same.
+# A top scan port has no register of its own: its path runs straight to or
+# from a partition's scan port, which keeps 40% of the period inside, across
+# up to 420 um of the die, about 220 ps of wire and repeaters (4_cts of the
+# first routed top). What is left outside, after 27 ps of uncertainty and
+# some skew, is 25% of the period, 222 ps.
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Reset
 # rst_n is asynchronous at the pin and reaches only the first stage of the

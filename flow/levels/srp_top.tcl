@@ -72,11 +72,18 @@ proc place_level_macros {block} {
   }
 }
 
-# Samples, configuration and scan inputs enter west beside the conditioner's
-# pins. Reports and scan outputs leave east above the power map.
+# Samples and configuration enter west beside the conditioner's pins, and
+# reports leave east above the power map. The partitions' scan pins sit at
+# the foot of their edges, just above the south band, so the scan ports
+# take the lowest slots of their edges: each scan net then runs along the
+# band, where its repeaters find rows, rather than across the partitions,
+# where none stand. On the east edge the lowest slots clear the power map and
+# its halo.
 proc place_level_pins {block} {
-  place_spread_pins $block west {in_valid in_ready in_config in_data in_channel in_bin in_window scan_in} 12 100
-  place_spread_pins $block east {out_valid out_ready out_data scan_out} 60 158
+  place_spread_pins $block west {scan_in} 11 24
+  place_spread_pins $block west {in_valid in_ready in_config in_data in_channel in_bin in_window} 26 100
+  place_spread_pins $block east {scan_out} 62 76
+  place_spread_pins $block east {out_valid out_ready out_data} 78 158
   place_south_pins $block clk {rst_n test_mode scan_en bist_mode} 21
   check_pins_placed $block
 }
@@ -113,7 +120,8 @@ set clock_tap_buffer BUFx16f_ASAP7_75t_R
 # Signals and clocks stay on M7 and below. M8 and M9 carry only the power grid.
 set routing_top_layer M7
 set route_adjustment 0.25
-# The partitions' scan ports cross up to 400 um of the die against the west
-# and east stream budgets in func and bist, and miss by up to 280 ps after
-# the tree. Detailed routing starts despite them.
+# The top's paths across the die to the partitions' scan ports missed by up
+# to 280 ps after the tree while the scan ports stood mid-edge. Detailed
+# routing starts at up to 300 ps of miss, so that the first pass reaches a
+# GDS and a sign-off run, which list what is left.
 set route_start_slack -300

@@ -7,6 +7,17 @@
 # bring every region's registers level with the partitions' registers,
 # whose insertion delay comes from the partitions' timing views.
 
+# The ideal latencies that flow.sdc gives before the tree end here. A
+# latency left on a partition's clock pin would keep that pin ideal under
+# the propagated clock, and repair would time the partitions against a
+# clock at zero.
+unset_clock_latency [all_clocks]
+foreach partition_inst [$block getInsts] {
+  if {[[$partition_inst getMaster] getName] in $partitions} {
+    unset_clock_latency [get_pins [$partition_inst getName]/clk]
+  }
+}
+
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band_middle [expr {double([$core yMin]) / $units + $band_height / 2}]

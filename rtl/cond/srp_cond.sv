@@ -198,8 +198,18 @@ module srp_cond
   assign bank_addr[0] = fill_bank ? read_addr : write_addr;
   assign bank_addr[1] = fill_bank ? write_addr : read_addr;
 
+  // The checks wait for the first reset, since the power-on state need not
+  // keep them. The flag has no load but the checks, so synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // No macro is read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_q) (write_request & macro_read) == '0);
+  assert property (@(posedge clk) disable iff (rst_q || !checks_armed) (write_request & macro_read) == '0);
 
   srp_ram_collar #(
     .WIDTH(64)

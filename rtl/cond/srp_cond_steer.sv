@@ -57,7 +57,17 @@ module srp_cond_steer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !window_done || schedule == IDLE);
+  // The checks wait for the first reset, since the power-on state need not
+  // keep them. The flag has no load but the checks, so synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !window_done || schedule == IDLE);
 
   // Read requests
   assign bin = schedule[13:8];

@@ -296,8 +296,18 @@ module srp_tile
     end
   end
 
+  // The checks wait for the first reset, since the power-on state need not
+  // keep them. The flag has no load but the checks, so synthesis drops it.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
-  row_write_idle: assert property (@(posedge clk) disable iff (rst_q) !(row_write && steer_read));
-  slot_free: assert property (@(posedge clk) disable iff (rst_q) !(insert && pw_valid_q));
+  row_write_idle: assert property (@(posedge clk) disable iff (rst_q || !checks_armed) !(row_write && steer_read));
+  slot_free: assert property (@(posedge clk) disable iff (rst_q || !checks_armed) !(insert && pw_valid_q));
 
 endmodule
