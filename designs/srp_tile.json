@@ -63,9 +63,9 @@
       "+test=gaps",
       "+test=reset",
       "+test=bist",
-      "+test=bist_fault +fault_macro=utile2uramdelay +fault_bit=6",
+      "+test=bist_fault +fault_macro=tile2 +fault_bit=6",
       "+test=bist_fault +fault_macro=uramb0e,uramb1o,urammap +fault_bits=109",
-      "+test=bist_fault +fault_macro=utile1uramdelay,uramb0o,uramb1e +fault_stuck=0 +fault_bits=26"
+      "+test=bist_fault +fault_macro=tile1,uramb0o,uramb1e +fault_stuck=0 +fault_bits=26"
     ]
   },
   "flow": {

@@ -29,14 +29,18 @@ must meet outside the block are those of the specification:
    * - Ports
      - Outside the block
      - Mode
-   * - ``in_*`` inputs, ``scan_in``, ``test_mode``, ``scan_en``, ``bist_mode``
+   * - ``in_*`` inputs, ``test_mode``, ``scan_en``, ``bist_mode``
      - 355 ps input delay
      - ``func``, ``bist``
    * - ``in_ready``
      - 355 ps output delay
      - ``func``, ``bist``
-   * - ``out_*`` outputs, ``scan_out``
+   * - ``out_*`` outputs
      - 445 ps output delay
+     - ``func``, ``bist``
+   * - ``scan_in``, ``scan_out``
+     - 222 ps input and output delay (25% of the period); the ports carry
+       nothing in these modes
      - ``func``, ``bist``
    * - ``out_ready``
      - 445 ps input delay
@@ -44,6 +48,12 @@ must meet outside the block are those of the specification:
    * - every port
      - 40% of 10 ns
      - ``shift``
+
+The scan ports are timed by the specification only in ``shift``. In
+``func`` and ``bist`` ``scan_en`` is 0, so the scan flops ignore ``scan_in``,
+and ``scan_out`` is not read, but both keep a bound: each runs straight to or
+from a partition's scan port, which keeps 40% of the period inside, across up
+to 420 um of the die, so 25% is left outside.
 
 Budgets count from the mean clock arrival at the block's registers. Inputs
 are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.

@@ -39,7 +39,7 @@ STAMPS = $(BUILD)/stamps
 RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish views partition_views FORCE
+.PHONY: synth floorplan pdn place cts route eco finish views partition_views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -48,6 +48,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
@@ -78,8 +79,11 @@ $(STAMPS)/cts.md5: $(BUILD)/3_place.odb FORCE
 $(STAMPS)/route.md5: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,route,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/route.tcl $(BUILD)/4_cts.odb)
 
-$(STAMPS)/finish.md5: $(BUILD)/5_route.odb FORCE
-	$(call stamp,finish,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/finish.tcl $(BUILD)/5_route.odb)
+$(STAMPS)/eco.md5: $(BUILD)/5_route.odb FORCE
+	$(call stamp,eco,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/eco.tcl $(BUILD)/5_route.odb $(BUILD)/5_route.spef)
+
+$(STAMPS)/finish.md5: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,finish,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/finish.tcl $(BUILD)/5_eco.odb)
 
 $(STAMPS)/gds.md5: $(BUILD)/6_final.odb FORCE
 	$(call stamp,gds,flow/scripts/gds.py $(BUILD)/6_final.def $(PARTITION_LAYOUTS))
@@ -114,6 +118,10 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.md5
 	$(call run_stage,5_route,$(OPENROAD) flow/scripts/route.tcl)
+
+# Timing and electrical repair on the routed database, only where it misses
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.md5
+	$(call run_stage,5_eco,$(OPENROAD) flow/scripts/eco.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.md5
 	$(call run_stage,6_final,$(OPENROAD) flow/scripts/finish.tcl)

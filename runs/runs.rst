@@ -100,6 +100,33 @@ macros excluded.
      - 0
      - 0
      - 6,058
+   * - R4
+     - ``srp_tile``
+     - GDS, whole sign-off run
+     - +28.4
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 6,045
+   * - R4
+     - ``srp_cond``
+     - GDS, whole sign-off run
+     - -14.2
+     - -99.7
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 3,565
+   * - R4
+     - ``srp_top``
+     - assembled GDS, whole sign-off run
+     - -24.6
+     - -161.7
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 929
 
 Records
 -------
@@ -110,3 +137,6 @@ Records
   led to.
 - ``r3_tile_signoff.rst``: the 5:2 outline, the clock trees, and the first
   routed tile with its first whole sign-off run.
+- ``r4_first_full_signoff.rst``: every level rebuilt to GDS with a whole
+  sign-off run of each, the first flat timing across the levels and the
+  project's checks on the final layouts.

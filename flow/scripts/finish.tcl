@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/scripts/load.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_parasitics

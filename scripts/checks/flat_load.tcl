@@ -34,11 +34,55 @@ proc flat_inputs {} {
   }
 }
 
-# The timer takes the hierarchy divider from the SPEF header.
-proc read_parasitics {corner file args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef -corner $corner {*}$args $file
-  sta::set_path_divider /
+# One SPEF a corner for the whole hierarchy, merged from every level's, since
+# each read_spef -path would replace the one before
+proc flat_parasitics {corner_tag} {
+  global signoff_dir partition_instances
+  set merged build/checks/flat/$corner_tag.spef
+  set sources [list $signoff_dir/srp_top/parasitics/$corner_tag.spef]
+  set pairs {}
+  dict for {level instances} $partition_instances {
+    foreach instance $instances {
+      lappend sources $signoff_dir/$level/parasitics/$corner_tag.spef
+      lappend pairs $instance=$signoff_dir/$level/parasitics/$corner_tag.spef
+    }
+  }
+  set stale [expr {![file exists $merged]}]
+  foreach source $sources {
+    if {!$stale && [file mtime $source] > [file mtime $merged]} {
+      set stale 1
+    }
+  }
+  if {$stale} {
+    file mkdir [file dirname $merged]
+    if {[catch {exec python3 scripts/checks/merge_spef.py $merged.new [lindex $sources 0] {*}$pairs} message]} {
+      flat_fail "merging the $corner_tag parasitics: $message"
+    }
+    file rename -force $merged.new $merged
+  }
+  return $merged
+}
+
+proc read_all_parasitics {} {
+  global flat_corners
+  foreach {corner tag} $flat_corners {
+    read_spef -corner $corner [flat_parasitics $tag]
+  }
+}
+
+# Every net but the tree's dummy loads must carry parasitics. The only others
+# allowed are the nets on tile 3's east outputs, which lead nowhere.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set lines [split [sta::redirect_string_end] "\n"]
+  if {![llength [lsearch -all -regexp $lines {^Found [0-9]+ unannotated drivers}]]} {
+    flat_fail "report_parasitic_annotation gave no count"
+  }
+  set missing [lsearch -all -inline -regexp -not $lines {^\s*((u_[a-z0-9]+/)?clkload[0-9]+/Y|u_tile3/output[0-9]+/Y|Found .*)?\s*$}]
+  if {[llength $missing]} {
+    flat_fail "[llength $missing] drivers have no parasitics, [string trim [lindex $missing 0]] first"
+  }
 }
 
 proc flat_load {mode} {
@@ -61,6 +105,10 @@ proc flat_load {mode} {
   }
   link_design srp_top
 
+  # Parasitics before the SDC, since its port budgets count from the mean
+  # clock arrival at the registers, which the SDC measures as it is read
+  read_all_parasitics
+
   # The top's SDC derates only its own memory by 10%. The partitions' SDCs
   # do the same for theirs, which a flat session must repeat.
   set ::clock_tree_built 1
@@ -70,13 +118,7 @@ proc flat_load {mode} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
   }
 
-  # Parasitics after the SDC, so that its loads are timed with them
-  foreach {corner tag} $flat_corners {
-    read_parasitics $corner $signoff_dir/srp_top/parasitics/$tag.spef
-    dict for {level instances} $partition_instances {
-      foreach instance $instances {
-        read_parasitics $corner $signoff_dir/$level/parasitics/$tag.spef -path $instance
-      }
-    }
-  }
+  # The SDC's output loads are timed right only once the SPEF is read again.
+  read_all_parasitics
+  check_annotation
 }
