@@ -88,6 +88,9 @@ FINAL_CHECKS = \
   "LEVEL=srp_cond DATABASE=build/srp_cond/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
   "LEVEL=srp_top DATABASE=build/srp_top/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
   "DATABASES='build/srp_tile/6_final.odb build/srp_cond/6_final.odb build/srp_top/6_final.odb' openroad -exit -no_init scripts/checks/floorplan_figures.tcl" \
+  "LEVEL=srp_tile openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "LEVEL=srp_cond openroad -exit -no_init scripts/check_floorplan.tcl" \
+  "LEVEL=srp_top openroad -exit -no_init scripts/check_floorplan.tcl" \
   "sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl" \
   "sta -no_init -no_splash -exit scripts/checks/clock_levels.tcl" \
   "$(PYTHON) scripts/checks/ir_sum.py"

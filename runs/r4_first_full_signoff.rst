@@ -133,8 +133,48 @@ from every level's (``scripts/checks/merge_spef.py``), which leaves only the
 tree's dummy loads and the 86 nets on tile 3's unconnected east outputs
 unannotated, and it fails if any other driver lacks parasitics.
 
-The four-state reset check and the scan shift of every level's final netlist
-pass (tile 5,798 flops on 3 chains, conditioner 3,179 on 2, top 27,382 on 16).
+With every level's parasitics, flat timing reads:
 
-Not run here: the ECO stage, a second whole run of any level after the
-changes to the pending rows and the bench's fault names.
+.. code-block:: text
+
+   func   slow  setup      -20.5 ps  FAIL at u_tile3/bc_pair_out[2]$_DFF_P_/SI
+   func   slow  hold         1.8 ps  met at u_report.error_detail[3]$_DFFE_PP_/D
+   func   fast  setup      186.1 ps  met at u_report.error_detail[22]$_DFFE_PP_/D
+   func   fast  hold        -1.7 ps  FAIL at u_input.spare_beat[4]$_DFF_P_/D
+   shift  fast  hold         4.4 ps  met at u_peak.map_read[24]$_DFF_P_/SI
+
+``bist`` reads as ``func``. The setup miss is ``scan_in[14]``, whose net
+crosses the top to tile 3 in three repeater stages of about 130 ps each: the
+top's own run, which times the tile by its view, passes it. The hold miss is
+an input register of the top's west region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock across levels (``clock_levels.tcl``)
+     - passed: level means 527 to 608 ps at SS (80 ps apart), 251 to 289 ps
+       at FF
+   * - SRAM paths in ``func`` at SS (``sram_paths.tcl``)
+     - passed: worst tile 225 ps, conditioner 301 ps, power map 390 ps
+   * - IR drop added across the levels (``ir_sum.py``)
+     - passed: 2.89% (tile 0.40% on the top's 2.49%)
+   * - SLVT share (``floorplan_figures.tcl``)
+     - passed: 18.1%, 13.2%, 16.5%, 17.5% in all
+   * - floorplan (``check_floorplan.tcl``)
+     - tile and conditioner passed; top fails its 23.5% start (pending)
+   * - four-state reset (``four_state.py``)
+     - passed
+   * - scan shift of each final netlist (``scan_shift.py``)
+     - passed: tile 5,798 flops on 3 chains, conditioner 3,179 on 2, top
+       27,382 on 16
+
+The parasitics check of the flat session was seen to fail once, on a session
+that read the partitions' SPEFs the old way (156,201 drivers without
+parasitics).
+
+Not run here: the ECO stage, and a second whole run of any level after the
+changes to the pending rows and the bench's fault names. The steps of
+``make signoff`` were run one at a time (each level's flow, each sign-off
+run, each of the project's checks); the target was not run as one command.

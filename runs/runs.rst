@@ -127,6 +127,24 @@ macros excluded.
      - 0
      - 0
      - 929
+   * - R5
+     - ``srp_tile``
+     - routed with the trimmed tree; ECO route stopped
+     - +23.1 (flow)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 169 after the ECO
+     -
+   * - R5
+     - ``srp_cond``
+     - routed with the trimmed tree; ECO route stopped
+     - +0.0 (flow)
+     - 0
+     - -0.4 (FF)
+     - 0
+     - about 790 after the ECO
+     -
 
 Records
 -------
@@ -140,3 +158,6 @@ Records
 - ``r4_first_full_signoff.rst``: every level rebuilt to GDS with a whole
   sign-off run of each, the first flat timing across the levels and the
   project's checks on the final layouts.
+- ``r5_second_pass.rst``: the trim of the ungated registers' delay chain,
+  the partitions routed again and the first ECO attempts, which did not
+  route clean.

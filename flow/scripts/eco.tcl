@@ -21,9 +21,12 @@ report_corner_slack $reports/5_eco_before.txt
 # Margins
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in the environment override the
 # level's, so that a trial can force a repair.
+# Hold keeps 5 ps by default, because in flat timing a partition's clock
+# pin sees the top's tree rather than the ideal edge of its own session.
+set default_margins {setup 0 hold 5}
 foreach side {setup hold} {
   if {![info exists eco_${side}_margin]} {
-    set eco_${side}_margin 0
+    set eco_${side}_margin [dict get $default_margins $side]
   }
   set env_name ECO_[string toupper $side]_MARGIN
   if {[info exists ::env($env_name)] && $::env($env_name) ne ""} {
@@ -245,9 +248,21 @@ if {$repair_needed} {
     set violations [detailed_route_num_drvs]
   }
 
+  # A change that does not route clean is dropped, and the routed database
+  # stands as it was, with its misses left for sign-off to list. The router
+  # here routes the whole die again after an ECO, and in R5 it left 169 and
+  # some 790 violations in the partitions.
   if {$violations > 0} {
     write_db $build/5_eco_failed.odb
-    error "$violations routing violations, see $reports/5_eco_drc.rpt"
+    set failure [open $reports/5_eco_failed.txt w]
+    puts $failure "$violations routing violations after the ECO, see 5_eco_drc.rpt and 5_eco_failed.odb"
+    puts $failure "5_eco.odb is the routed database unchanged"
+    close $failure
+    puts "ECO: $violations routing violations, so the change is dropped and the routed database stands"
+    file copy -force $build/5_route.odb $build/5_eco.odb
+    file copy -force $build/5_route.def $build/5_eco.def
+    file copy -force $build/5_route.spef $build/5_eco.spef
+    exit 0
   }
   if {![design_is_routed -verbose]} {
     error "some nets are not routed"
