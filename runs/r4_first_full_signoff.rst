@@ -122,6 +122,16 @@ Diagnosis
 - **Top IR drop.** The power map at the east edge is the farthest load from
   the M9 supply pins.
 
+A second whole run of the tile, on the same layout after the pending rows
+were brought up to date and the fault runs renamed, ended open on the slew
+limit alone:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN srp_tile (not signed off): 27 passed; open: electrical
+
 Flat timing and the project's checks
 ------------------------------------
 
@@ -174,7 +184,7 @@ The parasitics check of the flat session was seen to fail once, on a session
 that read the partitions' SPEFs the old way (156,201 drivers without
 parasitics).
 
-Not run here: the ECO stage, and a second whole run of any level after the
-changes to the pending rows and the bench's fault names. The steps of
+Not run here: the ECO stage, and a second whole run of the conditioner or
+the top after the changes to the pending rows and the bench's fault names. The steps of
 ``make signoff`` were run one at a time (each level's flow, each sign-off
 run, each of the project's checks); the target was not run as one command.
