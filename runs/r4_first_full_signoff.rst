@@ -132,6 +132,17 @@ limit alone:
    PASS  record       17 of 17 items passed
    SIGNOFF OPEN srp_tile (not signed off): 27 passed; open: electrical
 
+A second whole run of the top on its R4 layout ended with slack, clocks, ir
+and levels open, as listed, and record failing: the conditioner's sign-off
+folder had been emptied before it ran, so the top counted no power for the
+conditioner (115.6 mW against the recorded 141.0 mW). The conditioner's run
+was then made again on its R4 layout and ended open on its listed misses:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN srp_cond (not signed off): ... open: slack, clocks, mutants
+
 Flat timing and the project's checks
 ------------------------------------
 

@@ -13,9 +13,10 @@ steering tile partition, nine SRAMs, memory BIST and scan.
 
 The design is **not signed off**. Every level is built from its RTL to GDS,
 the top with its partitions' GDS merged, and every level has had a whole
-sign-off run (R4). The tile ends SIGNOFF OPEN on one slew limit. The
-conditioner misses 14 ps of setup and its port register skew, and the top 25
-ps of setup, its port register skew and its share of the IR drop. Flat timing across the levels
+sign-off run (R4). The tile ends SIGNOFF OPEN on one slew limit, and the
+conditioner SIGNOFF OPEN on 14 ps of setup, its port register skew and its
+mutant score. The top misses 25 ps of setup, its port register skew and its
+share of the IR drop, and its partitions have not passed. Flat timing across the levels
 misses by 20.5 ps of setup and 1.7 ps of hold. These misses, and those of the
 project's own checks, stand in `signoff/pending`.
 
