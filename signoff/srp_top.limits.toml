@@ -63,3 +63,7 @@ max = 0
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 79702

@@ -91,6 +91,24 @@ proc place_level_pins {block} {
 # Power grid
 set pdn_pin_layers {M9}
 
+# Upper grid
+# pdngen's default via arrays break the deck's cut spacing above M6, so the
+# M6-M7 and M8-M9 connections get their own cut pitch.
+proc pdn_level_hook {} {
+  global partitions
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # Partitions join on their own M6 pins.
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
+    -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
 # Placement
 set place_density 0.5
 set setup_margin 20

@@ -94,3 +94,11 @@ proc report_corner_slack {file_name} {
   close $report
   puts [exec cat $file_name]
 }
+
+# A level's own step within a stage, where its file defines one, such as
+# pdn_level_hook. It runs at global scope, with the stage's variables.
+proc level_hook {stage} {
+  if {[info procs ${stage}_level_hook] ne ""} {
+    uplevel #0 ${stage}_level_hook
+  }
+}

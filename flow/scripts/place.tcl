@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
+level_hook place
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement

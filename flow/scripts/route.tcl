@@ -14,6 +14,7 @@ source flow/scripts/clock.tcl
 # Global route
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 set_global_routing_layer_adjustment M2-$routing_top_layer $route_adjustment
+level_hook route
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack $reports/5_route_global.txt
