@@ -2,15 +2,20 @@
 
 SHELL := /bin/bash
 LEVELS := srp_tile srp_cond srp_top
-THREADS ?= 4
+THREADS ?= 7
 JOBS ?= 12
+SIGNOFF_JOBS ?= 5
 PYTHON ?= python3
 
 export THREADS
 
-.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff layouts final-checks synth place clean
+.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff layouts final-checks synth place clean \
+  unit-cells layout-srp_tile layout-srp_cond layout-srp_top signoff-srp_tile signoff-srp_cond signoff-srp_top \
+  handoff handoff-check pin-order insertion-delays
 
 all: test
+
+include flow/handoff.mk
 
 # CI entry point, as the README gives it
 test: model bench mutants flow-ci early floorplan-check own-checks
@@ -58,24 +63,50 @@ own-checks: flow-ci
 	LEVEL=srp_tile DATABASE=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/sram_paths.tcl
 	DATABASES=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/floorplan_figures.tcl
 
-# Every level from its RTL to GDS, the partitions' abstracts and timing
-# views, a whole sign-off run of each level in order, and the project's own
-# checks on the final layouts. Every step runs, and the target fails if any
-# failed. A sign-off run whose every miss stands in signoff/pending ends
-# SIGNOFF OPEN and passes here.
+# Every level from its RTL to GDS, the partitions side by side, then a whole
+# sign-off run of each level, the project's own checks on the final layouts
+# and the hand-off views. Each step runs, and the target fails if any failed.
+# A sign-off run whose every miss stands in signoff/pending ends SIGNOFF OPEN
+# and passes here. Nothing but a level's own whole run writes its folder
+# under build/signoff, and the top's run starts only after the partitions'
+# runs have ended, since its power and levels checks read their folders.
 signoff:
-	@status=0; \
-	$(MAKE) layouts || status=1; \
+	@mkdir -p build/checks; rm -f build/checks/signoff-*.status; status=0; \
+	$(MAKE) -k -j3 signoff-srp_top || status=1; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) || status=1; \
+	  result=$$(cat build/checks/signoff-$$level.status 2>/dev/null || echo "not run"); \
+	  echo "$$level: sign-off exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
-layouts:
-	$(MAKE) -f flow/flow.mk LEVEL=srp_tile finish views
-	$(MAKE) -f flow/flow.mk LEVEL=srp_cond finish views
-	$(MAKE) -f flow/flow.mk LEVEL=srp_top finish
+layouts: layout-srp_top
+
+layout-srp_tile layout-srp_cond:
+	$(MAKE) -f flow/flow.mk LEVEL=$(@:layout-%=%) finish views
+
+layout-srp_top: layout-srp_tile layout-srp_cond
+	$(MAKE) -f flow/flow.mk LEVEL=srp_top finish views
+
+signoff-srp_tile: layout-srp_tile
+signoff-srp_cond: layout-srp_cond
+signoff-srp_top: layout-srp_top signoff-srp_tile signoff-srp_cond
+
+signoff-srp_tile signoff-srp_cond signoff-srp_top:
+	@mkdir -p build/checks; level=$(@:signoff-%=%); \
+	for partition in $(if $(filter signoff-srp_top,$@),srp_tile srp_cond); do \
+	  test -f build/signoff/$$partition/report.json || { echo "no whole sign-off run of $$partition"; exit 1; }; \
+	done; \
+	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/checks/$@.log 2>&1; \
+	echo $$? > build/checks/$@.status; tail -n 2 build/checks/$@.log
+
+# Cells and area of each level by unit, from a synthesis that keeps the units apart
+unit-cells:
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD=build/unit_cells yosys -q -c scripts/unit_cells.tcl || exit 1; \
+	done
 
 # The project's own checks on the final layouts and the sign-off runs'
 # netlists and parasitics. Each runs, and the target fails if any failed.

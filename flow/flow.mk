@@ -29,7 +29,7 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/l
 GDS_FILES = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(filter %.gds,$(PARTITION_LAYOUTS))
 
 # The top's clock spine is its own, so the partitions' trees do not depend on it.
-CLOCK_FILES = flow/scripts/clock.tcl $(if $(PARTITIONS_$(LEVEL)),flow/scripts/clock_spine.tcl)
+CLOCK_FILES = flow/scripts/clock.tcl $(if $(PARTITIONS_$(LEVEL)),flow/scripts/clock_spine.tcl,flow/scripts/clock_tree.tcl)
 
 LEVEL_FILES = flow/levels/$(LEVEL).tcl flow/scripts/kit.tcl
 OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
@@ -71,7 +71,7 @@ $(STAMPS)/pdn.md5: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,pdn,$(OPENROAD_FILES) flow/scripts/pdn.tcl $(BUILD)/2_1_floorplan.odb)
 
 $(STAMPS)/place.md5: $(BUILD)/2_2_pdn.odb FORCE
-	$(call stamp,place,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(BUILD)/2_2_pdn.odb)
+	$(call stamp,place,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl $(BUILD)/2_2_pdn.odb)
 
 $(STAMPS)/cts.md5: $(BUILD)/3_place.odb FORCE
 	$(call stamp,cts,$(OPENROAD_FILES) $(SDC_FILES) $(CLOCK_FILES) flow/scripts/cts.tcl $(BUILD)/3_place.odb)

@@ -166,6 +166,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Port registers next to their pins
+# The placement holds them at most a few columns from the edge, so a
+# register farther than this has moved or was never held.
+set port_register_limit_um 10.0
+source flow/scripts/port_registers.tcl
+set far 0
+set farthest 0.0
+set pairs [port_register_pairs $block]
+foreach pair $pairs {
+  lassign $pair inst pin_x pin_y
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / $units}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $port_register_limit_um} {
+    incr far
+    if {$far <= 5} {
+      problem [format "port register %s is %.1f um from its pin" [$inst getName] $distance]
+    }
+  }
+}
+puts [format "port registers: %d, farthest %.1f um from its pin" [llength $pairs] $farthest]
+if {![llength $pairs]} {
+  problem "no port register found"
+} elseif {$far > 5} {
+  problem "[expr {$far - 5}] more port registers over $port_register_limit_um um from their pins"
+}
+
 # Scan chains, traced from each scan_in through SI and QN
 # Repair may have put buffers on a chain, so the trace follows them.
 proc chain_successor {net depth} {

@@ -59,8 +59,7 @@ foreach inst [$block getInsts] {
 if {[llength $partitions]} {
   source flow/scripts/clock_spine.tcl
 } else {
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+  source flow/scripts/clock_tree.tcl
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -109,80 +108,6 @@ foreach inst $memories {
     } else {
       break
     }
-    estimate_parasitics -placement
-  }
-}
-
-# Ungated registers
-# The tree builder delays the registers outside the clock gates (clk_regs)
-# by a chain of delay buffers to meet the branches behind the gates. In the
-# conditioner the chain made them 82 ps later than the gated registers at
-# SS (R4), so buffers come off its end while that brings the two closer.
-# The memories hang on that tree first, since their buffers load it.
-proc tree_registers {net} {
-  set registers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] || [string match DFF* $master]} {
-        lappend registers [string map {[ \[ ] \]} [$inst getName]]/CLK
-      } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $registers
-}
-
-set ungated_net [$block findNet clk_regs]
-if {$ungated_net ne "NULL"} {
-  set ungated [tree_registers $ungated_net]
-  set gated {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated {*}[tree_registers [[$inst findITerm GCLK] getNet]]
-    }
-  }
-  while {1} {
-    set gap [expr {[mean_arrival $ungated slow] - [mean_arrival $gated slow]}]
-    set delay_buffer ""
-    set net $ungated_net
-    for {set depth 0} {$depth < 4 && $delay_buffer eq ""} {incr depth} {
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        break
-      }
-      set driver [[$net getFirstOutput] getInst]
-      if {[string match delaybuf_* [$driver getName]]} {
-        set delay_buffer $driver
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$delay_buffer eq ""} {
-      break
-    }
-    set name [$delay_buffer getName]
-    set step [expr {[clock_arrival $name/Y slow] - [clock_arrival $name/A slow]}]
-    puts [format "ungated registers %.1f ps after the gated ones at the slow corner" $gap]
-    if {$gap < $step / 2} {
-      break
-    }
-    set input [[$delay_buffer findITerm A] getNet]
-    set output [[$delay_buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $delay_buffer} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $output
-    puts "removed $name"
     estimate_parasitics -placement
   }
 }

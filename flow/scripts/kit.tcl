@@ -55,3 +55,11 @@ set scan_chain_limit 3000
 # Scan flop pair
 set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
+
+# Design repair
+# Extracted slews ran up to 20% over the global-route estimate on wide
+# fanouts, and one placement buffer with 106 loads reached routing 3% over
+# the fast corner's slew limit (R4), so repair keeps a margin and a fanout
+# limit at every stage.
+set repair_margin 20
+set max_fanout 24

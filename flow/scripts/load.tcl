@@ -65,6 +65,7 @@ proc read_constraints {} {
   if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
     error "constraints/$level/flow.sdc: $warning"
   }
+  set_max_fanout $::max_fanout [current_design]
 }
 
 proc set_parasitics {} {

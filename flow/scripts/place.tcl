@@ -7,8 +7,90 @@ set_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Port registers
+# Every register that captures an input port or drives an output port stands
+# next to its pin, so that each path across a channel is register to register
+# with wire only. A register found from both sides stays at its input pin.
+# They are held in place through global placement and legalized after it.
+source flow/scripts/port_registers.tcl
+set port_registers [port_register_pairs $block]
+
+# Each register takes the free site nearest its pin, so registers of
+# neighbouring pins pack into a few columns at the edge.
+set units [$block getDbUnitsPerMicron]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set edge_gap [expr {2 * $units}]
+set held {}
+foreach entry $port_registers {
+  lassign $entry inst pin_x pin_y
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  dict for {y row_segments} $segments {
+    set dy [expr {abs($y + $row_height / 2 - $pin_y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} {
+      continue
+    }
+    # The row's outermost segment on the pin's side
+    set segment [lindex [lsort -integer -index 0 $row_segments] 0]
+    set step $site_width
+    set x [expr {[lindex $segment 0] + $edge_gap}]
+    if {abs($pin_x - [lindex $segment 0]) > abs($pin_x - [lindex [lsort -integer -index 1 $row_segments] end 1])} {
+      set segment [lindex [lsort -integer -index 1 $row_segments] end]
+      set step [expr {-$site_width}]
+      set x [expr {[lindex $segment 1] - $edge_gap - $width}]
+    }
+    lassign $segment left_end right_end orient
+    set x [expr {$left_end + (($x - $left_end) / $site_width) * $site_width}]
+    set clash 1
+    for {set tries 0} {$tries < 400 && $x >= $left_end && $x + $width <= $right_end} {incr tries} {
+      set clash 0
+      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+        lassign $span left right
+        if {$x < $right && $left < $x + $width} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        break
+      }
+      incr x $step
+    }
+    set cost [expr {$dy + abs($x - $pin_x)}]
+    if {!$clash && ($best eq "" || $cost < [lindex $best 0])} {
+      set best [list $cost $x $y $orient]
+    }
+  }
+  if {$best eq ""} {
+    error "no free site next to the pin of [$inst getName]"
+  }
+  lassign $best cost x y orient
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+puts "[llength $held] port registers placed next to their pins"
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains
 source flow/scripts/scan_stitch.tcl
@@ -20,7 +102,7 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # Repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement -max_displacement $max_displacement
 level_hook place
 estimate_parasitics -placement

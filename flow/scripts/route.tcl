@@ -20,9 +20,7 @@ estimate_parasitics -global_routing
 report_corner_slack $reports/5_route_global.txt
 
 # Repair on global-route parasitics
-# Extracted slews ran up to 20% over the global-route estimate on the top's
-# wide fanouts, so design repair keeps that margin.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental

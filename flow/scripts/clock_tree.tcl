@@ -1,0 +1,232 @@
+# Clock tree of a partition, sourced by cts.tcl
+
+# The tree is built in five stages from the clock pin, so every register
+# sees the same number of stages whatever its group:
+#   root      a strong buffer at the middle of the registers, which the wire
+#             from the clock pin reaches
+#   gate      the clock gates, and one buffer for the ungated registers,
+#             stand together beside the root
+#   group     a strong buffer behind each gate drives its group's mid buffers
+#   mid       one buffer for each cluster of leaf buffers
+#   leaf      one buffer for each cluster of nearby registers
+# A group with few registers then reaches them as early as a large one, less
+# only the shorter wires, which the balance step below makes up.
+
+set root_cell BUFx24_ASAP7_75t_R
+set group_cell BUFx24_ASAP7_75t_R
+set mid_cell BUFx24_ASAP7_75t_R
+set leaf_cell BUFx16f_ASAP7_75t_R
+set leaf_size 28
+set mid_size 16
+
+set units [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc clock_buffer {cell name x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Splits {object x y} items in halves across their longer side until each
+# part holds at most size items.
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [clusters [lrange $sorted $half end] $size]]
+}
+
+# Builds the group, mid and leaf stages under a driver output pin, on its
+# net if it has one.
+proc build_group {driver group_name sinks} {
+  global group_cell mid_cell leaf_cell leaf_size mid_size
+  lassign [iterm_xy $driver] x y
+  set group_net [$driver getNet]
+  if {$group_net eq "NULL"} {
+    set group_net [clock_net ${group_name}_group]
+    $driver connect $group_net
+  }
+  set group_buffer [clock_buffer $group_cell ${group_name}_group_buffer $x $y]
+  [$group_buffer findITerm A] connect $group_net
+  set mid_net_in [clock_net ${group_name}_mids]
+  [$group_buffer findITerm Y] connect $mid_net_in
+
+  set leaves {}
+  set pins {}
+  set index 0
+  foreach cluster [clusters $sinks $leaf_size] {
+    lassign [centroid $cluster] x y
+    lappend leaves [list $cluster $x $y]
+  }
+  set mid_index 0
+  foreach mid_cluster [clusters $leaves $mid_size] {
+    lassign [centroid $mid_cluster] x y
+    set mid [clock_buffer $mid_cell ${group_name}_mid_$mid_index $x $y]
+    [$mid findITerm A] connect $mid_net_in
+    set leaf_net_in [clock_net ${group_name}_mid_$mid_index]
+    [$mid findITerm Y] connect $leaf_net_in
+    foreach leaf $mid_cluster {
+      lassign $leaf cluster x y
+      set buffer [clock_buffer $leaf_cell ${group_name}_leaf_$index $x $y]
+      [$buffer findITerm A] connect $leaf_net_in
+      set sink_net [clock_net ${group_name}_leaf_$index]
+      [$buffer findITerm Y] connect $sink_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $sink_net
+        lappend pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/CLK
+      }
+      incr index
+    }
+    incr mid_index
+  }
+  return [list $group_buffer $pins]
+}
+
+# Sinks on the clock net: ungated registers and clock gates
+set clock_net [[$block findBTerm clk] getNet]
+set ungated {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gates $inst
+  } elseif {[regexp {^(SDF|DFF)} $master]} {
+    lappend ungated [list $iterm {*}[iterm_xy $iterm]]
+  } else {
+    error "clock net drives [$inst getName] ($master), which is neither a register nor a clock gate"
+  }
+}
+
+# Gate bank at the middle of all registers
+set all_sinks $ungated
+set gated_groups {}
+foreach gate $gates {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} {
+      error "clock gate [$gate getName] drives [[$iterm getInst] getName] ($master)"
+    }
+    lappend sinks [list $iterm {*}[iterm_xy $iterm]]
+  }
+  lappend gated_groups $gate $sinks
+  lappend all_sinks {*}$sinks
+}
+lassign [centroid $all_sinks] bank_x bank_y
+
+# Root
+# The root stands at the bank, so that the long wire from the clock pin
+# carries one input pin and the pin's own driver sees no far load. A root at
+# the pin drove the gates through 45 um of M5 at 130 ps of slew.
+set root [clock_buffer $root_cell clock_root $bank_x $bank_y]
+[$root findITerm A] connect $clock_net
+set trunk [clock_net clock_trunk]
+[$root findITerm Y] connect $trunk
+foreach gate $gates {
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $trunk
+  $gate setLocation [expr {round($bank_x)}] [expr {round($bank_y)}]
+}
+
+# Groups
+# The ungated registers' group buffer hangs on the trunk itself. A buffer in
+# the place of a gate made them the latest group by 30 ps in the conditioner,
+# whose ungated registers spread over the whole partition.
+set groups [list [build_group [$root findITerm Y] clock_ungated $ungated]]
+set gate_index 0
+foreach {gate sinks} $gated_groups {
+  set gclk [$gate findITerm GCLK]
+  set old_net [$gclk getNet]
+  $gclk disconnect
+  lappend groups [build_group $gclk clock_gate_$gate_index $sinks]
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  incr gate_index
+}
+detailed_placement -max_displacement $max_displacement
+global_connect
+puts [format "clock tree: %d ungated registers and %d clock gates, bank at (%.1f, %.1f)" \
+  [llength $ungated] [llength $gates] [expr {$bank_x / $units}] [expr {$bank_y / $units}]]
+
+# Balance
+# A group whose mean arrival is early by more than the tolerance against the
+# latest group at the slow corner gets delay buffers in front of its group
+# buffer, one for each 30 ps of the gap and at most three. A buffer gave 16
+# to 40 ps there once the bank was legalized, so the count is set once from
+# the tree as built, rather than stepped.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_tolerance 15
+set delay_step 30
+set delay_cell BUFx4_ASAP7_75t_R
+set built [lmap group $groups {mean_arrival [lindex $group 1] slow}]
+set target [tcl::mathfunc::max {*}$built]
+set added 0
+foreach group $groups arrival $built {
+  if {$target - $arrival <= $balance_tolerance} {
+    continue
+  }
+  set name [[lindex $group 0] getName]
+  lassign [iterm_xy [[lindex $group 0] findITerm A]] x y
+  set count [expr {min(3, max(1, round(($target - $arrival) / $delay_step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name ${name}_delay_$index -net_name ${name}_delayed_$index
+    incr added
+  }
+}
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+set arrivals [lmap group $groups {mean_arrival [lindex $group 1] slow}]
+set group_report [open $reports/4_cts_groups.txt w]
+puts $group_report [format "%-36s %9s %9s %9s %9s" group registers slow_built slow_mean fast_mean]
+foreach group $groups before $built arrival $arrivals {
+  puts $group_report [format "%-36s %9d %9.1f %9.1f %9.1f" [[lindex $group 0] getName] [llength [lindex $group 1]] \
+    $before $arrival [mean_arrival [lindex $group 1] fast]]
+}
+close $group_report
+puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner, %d delay buffers" \
+  [llength $groups] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $added]
