@@ -5,7 +5,8 @@ Mackenzie-SRP takes one window of spectrum at a time (32 fiber channels by 64
 complex bins), steers it to 256 candidate sources and reports the strongest
 one, refined between grid points. Everything in this document is what can be
 seen at the ports, so a testbench can be written from it alone. The block has
-one clock, ``clk``, at 889 ps. All signals are sampled on its rising edge.
+one clock, ``clk``, with a period of 889 ps (1.125 GHz). All signals are
+sampled on its rising edge.
 
 Ports
 -----
@@ -22,7 +23,7 @@ Ports
      - in
      - 1
      - south
-     - core clock, 1.125 GHz
+     - core clock
    * - ``rst_n``
      - in
      - 1
@@ -298,12 +299,13 @@ speeds 0 to 3, and 8 the power map.
 Reports leave in this order. Window reports leave in window order, each in a
 fixed cycle after its window's last sample, while ``out_ready`` is high. An
 error report waits in a register of its own and leaves in a cycle in which no
-window report is ready to go. If a second error is found while one waits,
-only the count of lost errors is raised. The count is written into the next
-report of either kind that moves onto ``out_data`` and is then cleared. For
-example, two errors on consecutive beats while ``out_ready`` is low give one
-error report, and either it or the next window report carries a count of 1,
-depending on which reaches ``out_data`` first.
+window report is ready to go. If a second error is found while one waits, only
+the count of lost errors is raised. The count is written into the next report
+of either kind that moves onto ``out_data`` and is then cleared. An error lost
+in the very cycle in which a report moves onto ``out_data`` is counted in the
+report after it. For example, two errors on consecutive beats while
+``out_ready`` is low give one error report, and either it or the next window
+report carries a count of 1, depending on which reaches ``out_data`` first.
 
 Latency and rate
 ----------------
@@ -314,12 +316,14 @@ transferred to the first cycle in which its report is on ``out_data`` with
 every window, and at most 16,480 cycles. The design gives the figure that
 the testbench prints as ``latency_cycles``.
 
-The block steers one window in 16,384 cycles. Samples are taken at up to one a
-cycle, so a window can arrive in 2,048 cycles, and the block accepts the next
-window while the previous one is steered. The last sample of a window is
-taken no earlier than 16,384 cycles after the last sample of the window before
-it, so the reports of back-to-back windows come exactly 16,384 cycles apart.
-``in_ready`` is low while a last sample would be too early.
+The block steers one window in 16,384 cycles, the window period. Samples are
+taken at up to one a cycle, so a window can arrive in 2,048 cycles, and the
+block accepts the next window while the previous one is steered. The last
+sample of a window is taken no earlier than one window period after the last
+sample of the window before it, so the reports of back-to-back windows come
+exactly one window period apart. ``in_ready`` is low while a last sample
+would be too early, and it also falls for a few cycles after any sample of
+channel 31, bin 62, until the input buffer is empty.
 
 Back-pressure
 -------------
@@ -412,40 +416,48 @@ register and ``in_channel`` and ``in_bin`` address it.
      - ignored
      - none
 
-A configuration packet is held at the head of the input buffer until 16,512
-cycles have passed since the transfer of the last sample of the latest window
-before it. With no complete window since reset it is not held.
-Every window before the packet has then finished steering, so the packet
-applies exactly to the windows that follow it.
+Every configuration packet, also one that selects no register, is held at
+the head of the input buffer until 16,512 cycles have passed since the
+transfer of the last sample of the latest complete window before it. With no
+complete window since reset it is not held. Every window before the packet
+has then finished steering, so the packet applies exactly to the samples and
+windows that follow it. Two packets to one register leave the later value.
 
 The delay table keeps each position's 32 delays as four rows of eight. Row
 ``4 * p + g`` holds channels ``8g`` to ``8g + 7`` of position ``p`` and takes
-four delay packets, for channel pairs ``4g`` to ``4g + 3``. The block stages the words of
-one row and writes the row once all four words have arrived, in any order. A
-second word for the same pair replaces the staged one. A word for another row
-discards the staged words and starts staging that row. Nothing else discards
-them but reset. So a row is only ever written whole, and a partial update
-changes nothing. The delay tables are not
-cleared by reset, and a BIST run leaves test patterns in them, so they must be
-written after power-up and after BIST.
+four delay packets, for channel pairs ``4g`` to ``4g + 3``. The block stages
+the words of one row and writes the row once all four words have arrived, in
+any order, and the staging is then empty again. A second word for the same
+pair replaces the staged one. A delay word for any other row, also one of
+another wave speed, discards the staged words and starts staging its own row.
+Nothing else discards them but reset, so a coefficient or bin base packet in
+between does not. A row is only ever written whole, and a partial update
+changes nothing. A row written twice keeps the later words. The delay tables
+are not cleared by reset, and a BIST run or a scan test leaves other data in
+them, so they must be written after power-up, after BIST and after scan.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside. It must stay
-low for at least 4 cycles of ``clk``. From at most 3 cycles after ``rst_n``
-falls, ``in_ready`` and ``out_valid`` are low, and every beat or report in
-flight is dropped. The logic behind the ports is reset after the ports are
-closed, and the ports open only once all of it has left reset, so no port
-takes a transfer while the logic behind it is in reset.
+low for at least 4 cycles of ``clk``. The logic behind the ports is reset
+after the ports are closed, and the ports open only once all of it has left
+reset, so no port takes a transfer while the logic behind it is in reset.
 
 The timing is counted in rising edges of ``clk``. Take the first edge at which
 ``rst_n`` is sampled low as edge 0. ``in_ready`` and ``out_valid`` are low
 after edge 3 at the latest. Take the first edge at which ``rst_n`` is sampled
-high again as edge 0. ``in_ready`` stays low through edge 7 and is high after
-edge 8 (unless a rule below holds it), so the first beat can be taken at edge
-9, and it is taken normally. With ``bist_mode`` high, edge 0 of the release is
-also where ``bist_cycles`` is counted from.
+high again as edge 0 of the release. ``in_ready`` stays low through edge 7
+and is high after edge 8 (unless a rule below holds it), so the first beat
+can be taken at edge 9, and it is taken normally.
+
+A reset drops everything in flight. A window in progress is lost without an
+error report, and a report that has not been transferred by edge 3 of the
+reset is dropped (one transferred by then has been delivered). A beat can
+still be transferred at edges 0 to 3. A sample taken then has no effect. A
+configuration packet taken then may or may not take effect, which matters
+only for a delay packet that completes a row, because the delay tables keep
+their contents through reset.
 
 Reset clears every control state and the configuration registers, which
 return to the values in the table above. It does not clear the memories.
@@ -456,9 +468,13 @@ Memory BIST
 
 With ``bist_mode`` high the block runs March C- on all nine memories after
 reset and sends one BIST status report. No sample or configuration packet is
-taken while ``bist_mode`` is high. The run takes under 12,000 cycles from
-``rst_n`` rising to the status report, whose time the testbench prints as
-``bist_cycles``. ``bist_mode`` may change only while ``rst_n`` is low.
+taken while ``bist_mode`` is high. The run takes under 12,000 cycles,
+counted from edge 0 of the release (see "Reset") to the first edge at which
+``out_valid`` is sampled high with the status report. The testbench prints
+this as ``bist_cycles``. If ``out_ready`` is low then, the report waits on
+``out_data`` as any other report does. ``bist_mode`` may change only while
+``rst_n`` is low, and normal operation needs a reset with ``bist_mode``
+low.
 
 March C- is the sequence ``up(w0)``, ``up(r0, w1)``, ``up(r1, w0)``,
 ``down(r0, w1)``, ``down(r1, w0)``, ``up(r0)`` over addresses 0 to 255, where
@@ -471,10 +487,14 @@ Scan
 With ``test_mode`` and ``scan_en`` high, the 16 scan chains shift from
 ``scan_in`` to ``scan_out`` at up to 100 MHz. Each chain holds at most 3,000
 flip-flops. The chain lengths and the order of their bits are given in the
-BIST and scan note.
+note "BIST and scan" (section "Scan").
 
 Where requests meet
 -------------------
+
+Only one beat is transferred a cycle, so a configuration packet and a sample
+never arrive together. The rules above then settle every case in which two
+requests meet on one register, memory or port, as listed here.
 
 .. list-table::
    :header-rows: 1
@@ -482,19 +502,27 @@ Where requests meet
    * - Resource
      - Requests
      - Outcome
-   * - delay table
-     - delay row write and steering read
-     - cannot meet, since a configuration packet waits until steering of
-       earlier windows is done and the next window's steering starts after it
+   * - phase coefficient
+     - coefficient packet and a sample of the same channel
+     - a sample taken before the packet uses the old coefficient and every
+       sample taken after it the new one
+   * - bin base, delay table
+     - configuration packet and steering
+     - cannot meet, since the packet waits until every complete window before
+       it has been steered, and a window after it is steered only after its
+       last sample
    * - delay staging
      - two words for the same pair
      - the later one is kept
    * - delay staging
-     - words for different rows
+     - a delay word for another row, also of another wave speed
      - the staged words are discarded and the new row is staged
-   * - phase coefficient
-     - coefficient write and a sample of the same channel
-     - cannot meet, for the reason above
+   * - delay table
+     - two complete writes of one row
+     - the later row is kept
+   * - any configuration register
+     - two packets to it
+     - the later value is kept
    * - corner-turn memory
      - sample write and steering read
      - cannot meet, since a window is written into one bank while the other
@@ -502,12 +530,29 @@ Where requests meet
    * - power map
      - result write and neighbour read
      - cannot meet, since the reads end long before the next window's results
+   * - input buffer
+     - configuration packet and the window before it
+     - the packet waits at its head (see "Configuration")
+   * - input buffer
+     - a window's first sample and the limit on outstanding windows
+     - the sample waits at its head (see "Back-pressure")
    * - east port
      - window report and error report ready together
-     - the window report goes first
+     - the window report goes first, and the error report waits
+   * - east port
+     - BIST status report and a window or error report
+     - cannot meet, since nothing is taken at the west port while
+       ``bist_mode`` is high
+   * - east port
+     - status report due while ``out_ready`` is low
+     - the report waits on ``out_data`` until it is taken, and
+       ``bist_cycles`` does not depend on ``out_ready``
    * - error register
      - a second error while one waits
      - only the lost-error count rises
-   * - input
-     - configuration packet and the window before it
-     - the packet waits at the head of the input buffer, as above
+   * - lost-error count
+     - an error lost in the cycle in which a report moves onto ``out_data``
+     - the error is counted in the report after it
+   * - both ports
+     - ``rst_n`` falls during a transfer
+     - see "Reset"

@@ -24,22 +24,18 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
      - Macros
    * - top
      - ``srp_top``
      - 1
-     - 11,000 of its own
      - ``fakeram7_256x32`` (power map)
    * - conditioner
      - ``srp_cond``
      - ``u_cond``
-     - 19,000
      - 4 x ``fakeram_256x64`` (corner turn)
    * - steering tile
      - ``srp_tile``
      - ``u_tile0`` to ``u_tile3``
-     - 24,000 each
      - ``fakeram_256x128`` (delay table)
 
 The tile is hardened once and placed four times. Tile ``s`` owns wave speed
@@ -502,6 +498,157 @@ with ``test_mode`` on the test enable.
 Floorplan
 ---------
 
+Planned size
+~~~~~~~~~~~~
+
+The planned size of each level is its frozen synthesis (the netlists of R4,
+standard cells only, from the flow's synthesis report): 37,316 cells
+(5,099.9 um2) for the tile, 20,994 (2,930.2 um2) for the conditioner and
+5,602 (730.5 um2) for the top's own logic, so 175,860 cells in all with the
+four tiles. The requirements estimated about 126,000 cells as placed. The
+first plan had a tile of 24,000 cells, and the difference is almost all
+there. ``LANES`` is 4, the only value that the latency allows (see "Levels"),
+and at that rate a tile needs its four lanes of 32 real 8x8 multiplies, its
+eight phasor generators and its ring of 64 accumulators, so the plan now
+follows the synthesis.
+
+The table splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
+which synthesizes a level as the flow does (same Liberty at SS, dont-use
+cells and abc script) but keeps each unit apart so that every unit gets its
+own statistics. The frozen RTL gives these totals 6.5% (tile), 6.7%
+(conditioner) and 2.5% (top) over the flat netlists, because the netlist
+that abc maps comes out differently once the units are kept apart. Keeping a
+single unit of the tile apart already moves its total by 1,154 to 2,985
+cells, so a unit's figure is good to about 2,000 cells and the flat figures
+above are the sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Area (um2)
+   * - ``srp_tile``
+     - lanes (4, with 32 multiplies)
+     - 13,840
+     - 1,728.8
+   * -
+     - phasor generators (8)
+     - 9,416
+     - 1,099.4
+   * -
+     - ring of 64 accumulators
+     - 6,529
+     - 1,066.8
+   * -
+     - beam (adder tree and squares)
+     - 5,302
+     - 688.7
+   * -
+     - samples (current and preload registers)
+     - 2,560
+     - 448.0
+   * -
+     - delay table collar
+     - 602
+     - 77.9
+   * -
+     - configuration and delay staging
+     - 425
+     - 64.3
+   * -
+     - sequencer
+     - 345
+     - 47.7
+   * -
+     - the rest (pin registers, chains, return slot)
+     - 735
+     - 120.0
+   * -
+     - total with the units apart (flat 37,316 and 5,099.9)
+     - 39,754
+     - 5,341.7
+   * - ``srp_cond``
+     - rotation
+     - 8,402
+     - 1,051.2
+   * -
+     - CORDIC and phasor table
+     - 8,448
+     - 1,205.2
+   * -
+     - phase coefficients
+     - 2,921
+     - 493.1
+   * -
+     - corner-turn collars (4)
+     - 1,288
+     - 164.5
+   * -
+     - steering sequencer
+     - 845
+     - 139.0
+   * -
+     - corner-turn writer
+     - 226
+     - 29.2
+   * -
+     - the rest
+     - 266
+     - 40.7
+   * -
+     - total with the units apart (flat 20,994 and 2,930.2)
+     - 22,396
+     - 3,122.8
+   * - ``srp_top``, own logic
+     - peak search and divider
+     - 2,722
+     - 335.9
+   * -
+     - report formatter and queue
+     - 1,620
+     - 215.6
+   * -
+     - input buffer
+     - 413
+     - 58.7
+   * -
+     - stream checker
+     - 383
+     - 54.2
+   * -
+     - configuration decoder
+     - 209
+     - 28.5
+   * -
+     - power map collar
+     - 192
+     - 25.0
+   * -
+     - BIST controller
+     - 110
+     - 16.1
+   * -
+     - south band registers
+     - 71
+     - 11.7
+   * -
+     - reset synchronizer and pipeline
+     - 17
+     - 2.9
+   * -
+     - the rest
+     - 4
+     - 0.2
+   * -
+     - total with the units apart (flat 5,602 and 730.5)
+     - 5,741
+     - 748.8
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
 The die is a 5:2 rectangle with the long side west to east, and it is sized
 bottom up. Each partition's core starts at 52% utilization (its synthesized
 cells and macros over its core area), and every partition is as tall as the
@@ -534,11 +681,11 @@ partition cores are 165.24 um tall and the die is 446.58 x 178.47 um
      - Core (um)
      - Die (um)
    * - ``srp_tile``
-     - 5,087.5 + 1,404.5
+     - 5,099.9 + 1,404.5
      - 75.60 x 165.24
      - 77.76 x 167.40
    * - ``srp_cond``
-     - 2,899.3 + 4 x 702.2
+     - 2,930.2 + 4 x 702.2
      - 66.47 x 165.24
      - 68.63 x 167.40
    * - top west region
@@ -558,7 +705,11 @@ partition cores are 165.24 um tall and the die is 446.58 x 178.47 um
 The top's own regions cannot start at 52%. The east region must hold the
 power map with its 10 um halo over the whole height of the partitions, and
 that alone is more area than all of the top's own cells need at 52%, so the
-two regions start near 26%.
+two regions start at 23.5% (R4, floorplan check).
+
+The partition cores were sized from the first synthesis (R1, 5,087.5 um2 of
+cells in the tile and 2,899.3 um2 in the conditioner). The frozen netlists
+in the table above fill them to 52.1% and 52.2%.
 
 Each macro stands flush with an edge of its core, its pins (all on its west
 edge, on M4) facing the logic that uses them, with a 10 um halo on the pin

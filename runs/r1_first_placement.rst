@@ -36,15 +36,74 @@ Cell counts
      - 1,013
      - 23.4%
 
-The tile is 55% over its estimate. Most of it is the 64 real 8x8 multiplies
-of the four lanes (about 15,000 generic cells before mapping) and the eight
-phasor generators with their quarter-wave tables. ``LANES`` stays at 4: two
-lanes would halve the multipliers but take 32,768 cycles of steering, which
-the locked latency of 16,480 cycles does not allow, and the plan accepts no
-more than 4. So the tile stays over its estimate, with every cell serving the
-function. The top's own logic is half its estimate, because the divider
-resolves one bit a cycle and the queues are small. All three stay well inside
-the 1.5 times of the planned sizes in the locked limits.
+The tile is 55% over its estimate. The largest parts are the four lanes,
+with 32 real 8x8 multiplies (four for each complex product, two channels a
+lane), the ring of 64 accumulators and the eight phasor generators with their
+quarter-wave tables. ``LANES`` stays at 4: two lanes would halve the
+multipliers but take 32,768 cycles of steering, which the locked latency of
+16,480 cycles does not allow, and the plan accepts no more than 4. So the tile
+stays over its estimate, with every cell serving the function. The top's own
+logic is half its estimate, because the divider resolves one bit a cycle and
+the queues are small. All three stay well inside the 1.5 times of the planned
+sizes in the locked limits.
+
+Note that this record first gave 64 multiplies and about 15,000 generic cells
+for them. Both were wrong. The lane RTL (``srp_tile_lane``) forms two complex
+products a cycle with four 8x8 multiplies each, so four lanes hold 32, and
+no per-unit report supported the 15,000. The split below was taken
+later with ``scripts/unit_cells.tcl``, which synthesizes the tile as the flow
+does (same Liberty, dont-use cells and abc script) but keeps each unit apart,
+on the frozen RTL that R4 was built from.
+
+.. list-table:: Tile cells by unit (standard cells, frozen RTL, ``unit_cells.tcl``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - lanes (4, 32 multiplies)
+     - 13,840
+     - 1,728.8
+   * - phasor generators (8)
+     - 9,416
+     - 1,099.4
+   * - ring of 64 accumulators
+     - 6,529
+     - 1,066.8
+   * - beam (adder tree, squares)
+     - 5,302
+     - 688.7
+   * - samples (current and preload)
+     - 2,560
+     - 448.0
+   * - delay table collar
+     - 602
+     - 77.9
+   * - configuration and staging
+     - 425
+     - 64.3
+   * - sequencer
+     - 345
+     - 47.7
+   * - the rest (pin registers, chains, slots)
+     - 735
+     - 120.0
+   * - total with the units kept apart
+     - 39,754
+     - 5,341.7
+   * - flat synthesis of the flow (frozen)
+     - 37,316
+     - 5,099.9
+
+With the units kept apart the total is 2,438 cells (6.5%) and 241.8 um2
+(4.7%) over the flat netlist. The split is a guide to where the cells are,
+not a size. Keeping any one unit apart on its own already adds 1,154 (the
+lanes) to 2,985 cells (the generators), because the generic netlist that abc
+maps comes out differently. With only the collar apart, for example, it has
+about 1,100 more gates, more of them AND and OR and fewer XOR. We have not
+traced this further, so each unit's figure is good to about 2,000 cells. The
+conditioner and the top's own logic are split the same way in the
+specification (section "Floorplan", "Planned size").
 
 Placement
 ---------

@@ -65,11 +65,39 @@ the functional comparison does not use. The reset case's window after a quiet
 reset now also carries samples whose CORDIC vector reaches ``v = 0`` exactly
 at steps 0 to 4, 12 and 13.
 
-That gave 24 of 30. The six left change nothing that any port can show: a
-low-order bit of the CORDIC vector at steps 8 and 9 (the angle keeps some 20
-bits more than the 10-bit phase needs), the magnitude of the identity
-coefficient (only its angle matters), the direction taken at an exact CORDIC
-tie at step 2 (later steps converge either way), a clock-gate enable of the
-read registers, and a BIST compare enabled in functional mode, whose sticky
-bit is cleared by the reset that must come before a BIST run. The item stays
-in ``signoff/pending`` with this figure.
+That gave 24 of 30, and the record then said that the six left changed
+nothing a port can show. For four of them that was wrong. New samples in the
+``config`` and ``reset`` cases (``tests/cases/gen_cases.py``) now catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Caught by
+   * - CORDIC sign test at step 2 taking ``v = -1`` the other way
+     - ``config``: channel 11 gets a small coefficient, and 49 of its bins get
+       the smallest samples whose phasor changes when any step's sign test
+       or its result moves by one or two units
+   * - step 8, carry-in of the ``v`` adder inverted
+     - ``config`` and ``reset``, the same samples
+   * - step 9, bit 1 of the ``u`` adder's XOR mask
+     - ``config``, the same samples
+   * - bit 26 of the identity coefficient of channel 22
+     - ``reset``: after the quiet reset, the last six bins of every channel
+       carry samples within 1.4 units of a table boundary, whose phasor
+       changes when any bit of the coefficient's magnitude is cleared
+
+Each new sample set was seen to fail on a copy of the RTL with that mutant
+applied by hand. The draw of the conditioner then caught 28 of 30 over all
+modules and 18 of 20 in its control logic, so it passes. The tile stayed at
+28 of 30 and 16 of 20, and the top rose to 29 of 30 and 19 of 20, and the
+bench passed at every level.
+
+Two survivors are left, and neither can be seen at the ports under the
+interface's rules. The steering capture enable held at 1 reloads the bank-0
+capture registers in cycles whose broadcast word is not valid, and every tile
+ignores such words. Only a change of ``test_mode`` in mid-operation, which
+the interface rules out, would expose it. The ``bist_mode`` term of one
+collar's compare held at 1 changes only the sticky fail bit in functional
+mode, and that bit is cleared by the reset that must come before any BIST
+run, since ``bist_mode`` may change only while ``rst_n`` is low.

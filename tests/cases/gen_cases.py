@@ -197,6 +197,72 @@ def cordic_ties():
     return [sample for step in sorted(ties) for sample in ties[step]]
 
 
+def magnitude_samples(radius=900, per_bit=2):
+    """Samples whose phasor with the identity coefficient differs from the one
+    with a bit of its magnitude cleared, the smallest few for each bit. Their
+    angles lie within two units of a table boundary, where the CORDIC's
+    residual error, which depends on the magnitude, picks the entry."""
+    span = np.arange(-radius, radius + 1)
+    x_i, x_q = (axis.ravel() for axis in np.meshgrid(span, span, indexing="ij"))
+    order = np.argsort(np.abs(x_i) + np.abs(x_q), kind="stable")[1:]
+    x_i, x_q = x_i[order], x_q[order]
+
+    def phasors(k_i):
+        entry = model.cordic_phase(x_i * k_i, x_q * k_i) >> 6
+        return model.COS_TABLE[entry], model.SIN_TABLE[entry]
+
+    k_i = model.DEFAULT_COEFFICIENT[0]
+    identity_i, identity_q = phasors(k_i)
+    chosen = []
+    for bit in range(15):
+        lower_i, lower_q = phasors(k_i - (1 << bit))
+        moved = (lower_i != identity_i) | (lower_q != identity_q)
+        chosen.extend((int(x_i[j]), int(x_q[j])) for j in np.nonzero(moved)[0][:per_bit])
+    return list(dict.fromkeys(chosen))
+
+
+def changed_cordic_phase(p_i, p_q, step, change):
+    """The model's CORDIC with one change at one step. A number t moves the
+    sign test to v >= t, and a pair (du, dv) is added to u and v after the
+    step."""
+    negative = p_i < 0
+    u = np.where(negative, -p_i, p_i)
+    v = np.where(negative, -p_q, p_q)
+    z = np.where(negative, 32768, 0)
+    for i, angle in enumerate(model.CORDIC_ANGLES):
+        moved = i == step
+        up = v >= (change if moved and not isinstance(change, tuple) else 0)
+        u, v, z = (np.where(up, u + (v >> i), u - (v >> i)),
+                   np.where(up, v - (u >> i), v + (u >> i)),
+                   np.where(up, z + angle, z - angle))
+        if moved and isinstance(change, tuple):
+            u, v = u + change[0], v + change[1]
+    return z & 0xFFFF
+
+
+def rounding_samples(coefficient, radius=64, per_change=2):
+    """Small samples whose phasor, after rotation by a small coefficient, turns
+    on a single unit of rounding inside the CORDIC. For every step and every
+    change (the sign test taking v = 0 or v = -1 the other way, u or v one or
+    two units off) the smallest samples whose phasor it changes are kept."""
+    span = np.arange(-radius, radius + 1)
+    x_i, x_q = (axis.ravel() for axis in np.meshgrid(span, span, indexing="ij"))
+    order = np.argsort(np.abs(x_i) + np.abs(x_q), kind="stable")[1:]
+    x_i, x_q = x_i[order], x_q[order]
+    k_i, k_q = coefficient
+    p_i, p_q = x_i * k_i - x_q * k_q, x_i * k_q + x_q * k_i
+    entry = model.cordic_phase(p_i, p_q) >> 6
+    changes = (1, -1, (1, 0), (-1, 0), (2, 0), (-2, 0), (0, 1), (0, -1))
+    chosen = []
+    for step in range(len(model.CORDIC_ANGLES)):
+        for change in changes:
+            other = changed_cordic_phase(p_i, p_q, step, change) >> 6
+            moved = ((model.COS_TABLE[other] != model.COS_TABLE[entry])
+                     | (model.SIN_TABLE[other] != model.SIN_TABLE[entry]))
+            chosen.extend((int(x_i[j]), int(x_q[j])) for j in np.nonzero(moved)[0][:per_change])
+    return list(dict.fromkeys(chosen))
+
+
 def candidate(tile, position):
     return tile * model.POSITIONS + position
 
@@ -317,7 +383,18 @@ def config():
     # The rest of row 9 only completes it if row 12 failed to discard word 1.
     for pair in (4, 6, 7):
         case.delay_word(table, 3, 2, pair)
-    case.window(0x32, case.source(3, 2.7), peak=candidate(3, 3))
+
+    # A small coefficient on channel 11 leaves its rotated samples at a few
+    # hundred units, where the rounding of every CORDIC step can move the
+    # phasor. Most of the channel's bins carry such samples.
+    small = (5, 12)
+    case.write_coefficients({11: small}, [11])
+    case.fiber[11] = coefficient_phase(small)
+    samples = case.source(3, 2.7)
+    rounding = rounding_samples(small)
+    assert len(rounding) <= model.BINS
+    samples[:, 11, :len(rounding)] = np.array(rounding).T
+    case.window(0x32, samples, peak=candidate(3, 3))
     return case
 
 
@@ -404,6 +481,10 @@ def reset():
     for index, (sample_i, sample_q) in enumerate(cordic_ties()):
         channel, bin_index = divmod(index * 97 % (model.CHANNELS * model.BINS), model.BINS)
         samples[:, channel, bin_index] = sample_i, sample_q
+    # Every channel is back at the identity coefficient, and its last bins get
+    # samples that tell it from a coefficient of slightly lower magnitude.
+    magnitude = np.array(magnitude_samples()).T
+    samples[:, :, model.BINS - magnitude.shape[1]:] = magnitude[:, None, :]
     case.window(0x71, samples, peak=candidate(2, 23))
 
     # reset in the middle of a window
