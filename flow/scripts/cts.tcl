@@ -74,7 +74,50 @@ proc memory_lead {name registers corner_name} {
   return [expr {[mean_arrival $registers $corner_name] - [clock_arrival $name/clk $corner_name]}]
 }
 
+# Moves a memory's chain of clock buffers until its lead is within the
+# tolerance: up the tree, or off a delay buffer, while the memory is late,
+# and a delay buffer more while it is early. Returns the chain's first buffer.
+proc adjust_memory_clock {name registers first location} {
+  global block memory_clock_buffer memory_clock_lead memory_clock_tolerance
+  for {set round 0} {$round < 16} {incr round} {
+    set lead [memory_lead $name $registers fast]
+    puts [format "%s: lead %.1f ps at the fast corner" $name $lead]
+    set input [[$block findInst $first] findITerm A]
+    if {$lead < $memory_clock_lead - $memory_clock_tolerance} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+        disconnect_pin [[$input getNet] getName] $first/A
+        connect_pin [$parent getName] $first/A
+      } elseif {[string match ${name}_clock_delay* $first]} {
+        set delay [$block findInst $first]
+        set output [[$delay findITerm Y] getNet]
+        set next [[lindex [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+        set input_net [$input getNet]
+        [$next findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        [$next findITerm A] connect $input_net
+        set first [$next getName]
+      } else {
+        break
+      }
+    } elseif {$lead > $memory_clock_lead + $memory_clock_tolerance} {
+      # The delay goes in front of the memory's own buffer, where it drives
+      # one input. At the memory's 25 fF pin one buffer took 35 ps of lead at
+      # once, more than the tolerance allows.
+      set first [inst_name [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $first/A] \
+        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $first
+}
+
 set memory_registers {}
+set memory_chains {}
 foreach inst $memories {
   set name [$inst getName]
   set registers [memory_registers $inst]
@@ -91,25 +134,14 @@ foreach inst $memories {
   set first [inst_name [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
     -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
   estimate_parasitics -placement
-  for {set round 0} {$round < 16} {incr round} {
-    set lead [memory_lead $name $registers fast]
-    if {$lead < $memory_clock_lead - $memory_clock_tolerance} {
-      set input [[$block findInst $first] findITerm A]
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      disconnect_pin [[$input getNet] getName] $first/A
-      connect_pin [$parent getName] $first/A
-    } elseif {$lead > $memory_clock_lead + $memory_clock_tolerance} {
-      insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
-        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
-    } else {
-      break
-    }
-    estimate_parasitics -placement
-  }
+  dict set memory_chains $name [list [adjust_memory_clock $name $registers $first $location] $location]
+}
+
+# A second pass, because the memories that hang on the tree later load the
+# nets of those before them. In the conditioner the first of four lost 21 ps
+# of lead that way.
+dict for {name chain} $memory_chains {
+  adjust_memory_clock $name [dict get $memory_registers $name] {*}$chain
 }
 
 # Every lead is read again at the end, since a memory's buffer can share a
@@ -120,7 +152,7 @@ set late_memories {}
 dict for {name registers} $memory_registers {
   set buffers 0
   set net [[[$block findInst $name] findITerm clk] getNet]
-  while {[string match ${name}_clock* [[[$net getFirstOutput] getInst] getName]]} {
+  while {[$net getFirstOutput] ne "NULL" && [string match ${name}_clock* [[[$net getFirstOutput] getInst] getName]]} {
     incr buffers
     set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
