@@ -495,6 +495,59 @@ There is one clock, named ``clk`` at the port ``clk`` in every mode.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``srp_clock_gate``,
 with ``test_mode`` on the test enable.
 
+Clock tree and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off applies 5% of OCV to the clock paths, late on the launch side and
+early on the capture side, so every path across a level boundary pays about
+10% of the insertion delay below the point where launch and capture clocks
+part. The same 5% sets the largest skew allowed at the port registers (44.5
+ps at 889 ps). A tree's spread of arrivals grows with its insertion delay, at
+roughly 15% of it in our trees, so both limits ask for short trees. We aim at
+about 300 ps at SS inside each partition. A path from one partition to the
+next then loses about 0.1 x (300 + 2 x 60) = 42 ps to OCV below the top's
+spine, which leaves most of the channel's 178 ps share for wire and skew.
+
+Each partition's tree is built by the flow in five stages of buffers from
+its clock pin, so that every register sees the same number of stages
+whatever its clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Where
+   * - root
+     - ``BUFx24``
+     - at the middle of the registers, which the wire from the clock pin
+       reaches
+   * - gate
+     - the clock gates (``ICGx1``)
+     - in a bank beside the root
+   * - group
+     - ``BUFx24``, one a gate, and one for the ungated registers on the root
+     - beside its gate
+   * - mid
+     - ``BUFx24``, one for each cluster of up to 16 leaves
+     - at its cluster's centre
+   * - leaf
+     - ``BUFx16f``, one for each cluster of up to 28 registers
+     - at its cluster's centre
+
+The clusters come from halving each group across its longer side until they
+are small enough. A group of 32 registers then reaches them up to 65 ps
+before the large groups, over its shorter wires, so it gets one delay buffer
+in front of its group buffer for each 30 ps of the gap. The memories take
+their clocks higher on the tree than their interface registers, as described
+under "Budgets", and are held 60 ps ahead of them at FF.
+
+At the top, the spine in the south band carries the clock from the south pin
+to each partition's clock pin and to the top's own regions. The top's
+registers are balanced to the partitions' port registers, with which they
+exchange data, so the top's insertion delay is the spine's delay to a
+partition pin plus the partition's own.
+
 Floorplan
 ---------
 
@@ -710,6 +763,17 @@ two regions start at 23.5% (R4, floorplan check).
 The partition cores were sized from the first synthesis (R1, 5,087.5 um2 of
 cells in the tile and 2,899.3 um2 in the conditioner). The frozen netlists
 in the table above fill them to 52.1% and 52.2%.
+
+Every register that captures an input port or drives an output port is
+placed next to its pin before global placement and held there through it, so
+each path across a channel is register to register with wire only. The
+registers are found by query (through repeaters from the pin, or through
+one gate whose only load is the register). A register that both captures an
+input and drives an output, as in the conditioner's configuration chain,
+stays at its input pin, and its output crosses the partition through
+buffers. The floorplan check fails when any of them is more than 10 um from
+its pin. In run R6 the farthest stood 5.7 um from its pin in the tile and
+5.4 um in the conditioner.
 
 Each macro stands flush with an edge of its core, its pins (all on its west
 edge, on M4) facing the logic that uses them, with a 10 um halo on the pin

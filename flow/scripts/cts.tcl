@@ -70,6 +70,14 @@ estimate_parasitics -placement
 # behind a buffer of its own, which then climbs the tree while the memory
 # is late and gains delay buffers while it is early. The lead is held at the
 # fast corner, where the memories' hold binds.
+# A memory's clock comes through two buffers: its own beside the memory,
+# which drives the 25 fF clock pin, and a tap buffer, which climbs the tree
+# and drives the wire between them. With one buffer the wire from the tree's
+# top to the tile's delay table alone took 80 ps at FF. Both are strong, and
+# so are the delay buffers in front of the tap, whose small steps suit the
+# tolerance.
+set memory_tap_buffer BUFx12_ASAP7_75t_R
+
 proc memory_lead {name registers corner_name} {
   return [expr {[mean_arrival $registers $corner_name] - [clock_arrival $name/clk $corner_name]}]
 }
@@ -78,7 +86,7 @@ proc memory_lead {name registers corner_name} {
 # tolerance: up the tree, or off a delay buffer, while the memory is late,
 # and a delay buffer more while it is early. Returns the chain's first buffer.
 proc adjust_memory_clock {name registers first location} {
-  global block memory_clock_buffer memory_clock_lead memory_clock_tolerance
+  global block memory_tap_buffer memory_clock_lead memory_clock_tolerance
   for {set round 0} {$round < 16} {incr round} {
     set lead [memory_lead $name $registers fast]
     puts [format "%s: lead %.1f ps at the fast corner" $name $lead]
@@ -86,9 +94,14 @@ proc adjust_memory_clock {name registers first location} {
     if {$lead < $memory_clock_lead - $memory_clock_tolerance} {
       set driver [[$input getNet] getFirstOutput]
       if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        # The buffer moves beside the one whose input it now shares, so the
+        # net it joins gains a short stub, not the wire to the memory. Left
+        # at the memory, four of them on the clock pin's net slowed every
+        # register of the conditioner by 60 ps.
         set parent [[[$driver getInst] findITerm A] getNet]
         disconnect_pin [[$input getNet] getName] $first/A
         connect_pin [$parent getName] $first/A
+        [$block findInst $first] setLocation {*}[[$driver getInst] getLocation]
       } elseif {[string match ${name}_clock_delay* $first]} {
         set delay [$block findInst $first]
         set output [[$delay findITerm Y] getNet]
@@ -106,8 +119,11 @@ proc adjust_memory_clock {name registers first location} {
       # The delay goes in front of the memory's own buffer, where it drives
       # one input. At the memory's 25 fF pin one buffer took 35 ps of lead at
       # once, more than the tolerance allows.
-      set first [inst_name [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $first/A] \
-        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]]
+      lassign [[$block findInst $first] getLocation] x y
+      set units [$block getDbUnitsPerMicron]
+      set first [inst_name [insert_buffer -buffer_cell $memory_tap_buffer -load_pins [get_pins $first/A] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]]
     } else {
       break
     }
@@ -131,8 +147,10 @@ foreach inst $memories {
 
   connect_pin [[[[$block findInst [file dirname [lindex $registers 0]]] findITerm CLK] getNet] getName] $name/clk
   estimate_parasitics -placement
-  set first [inst_name [insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/clk] \
+  set own [inst_name [insert_buffer -buffer_cell $memory_tap_buffer -load_pins [get_pins $name/clk] \
     -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock]]
+  set first [inst_name [insert_buffer -buffer_cell $memory_tap_buffer -load_pins [get_pins $own/A] \
+    -location $location -buffer_name ${name}_clock_tap -net_name ${name}_clock_wire]]
   estimate_parasitics -placement
   dict set memory_chains $name [list [adjust_memory_clock $name $registers $first $location] $location]
 }
