@@ -20,6 +20,11 @@ set leaf_size 28
 set mid_size 16
 
 set units [$block getDbUnitsPerMicron]
+# A mid buffer of the conditioner's ungated registers drove 16 leaves across
+# the whole partition, and its farthest leaf came 80 ps after it at SS, so
+# clusters are also held to a span.
+set leaf_extent [expr {20 * $units}]
+set mid_extent [expr {40 * $units}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc clock_buffer {cell name x y} {
@@ -53,26 +58,26 @@ proc centroid {items} {
 }
 
 # Splits {object x y} items in halves across their longer side until each
-# part holds at most size items.
-proc clusters {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# part holds at most size items and spans at most extent database units.
+proc clusters {items size extent} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $extent)} {
+    return [list $items]
+  }
   set index [expr {$width > $height ? 1 : 2}]
   set sorted [lsort -real -index $index $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [clusters [lrange $sorted $half end] $size]]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+    [clusters [lrange $sorted $half end] $size $extent]]
 }
 
 # Builds the group, mid and leaf stages under a driver output pin, on its
 # net if it has one.
 proc build_group {driver group_name sinks} {
-  global group_cell mid_cell leaf_cell leaf_size mid_size
+  global group_cell mid_cell leaf_cell leaf_size mid_size leaf_extent mid_extent
   lassign [iterm_xy $driver] x y
   set group_net [$driver getNet]
   if {$group_net eq "NULL"} {
@@ -87,12 +92,12 @@ proc build_group {driver group_name sinks} {
   set leaves {}
   set pins {}
   set index 0
-  foreach cluster [clusters $sinks $leaf_size] {
+  foreach cluster [clusters $sinks $leaf_size $leaf_extent] {
     lassign [centroid $cluster] x y
     lappend leaves [list $cluster $x $y]
   }
   set mid_index 0
-  foreach mid_cluster [clusters $leaves $mid_size] {
+  foreach mid_cluster [clusters $leaves $mid_size $mid_extent] {
     lassign [centroid $mid_cluster] x y
     set mid [clock_buffer $mid_cell ${group_name}_mid_$mid_index $x $y]
     [$mid findITerm A] connect $mid_net_in
@@ -190,27 +195,23 @@ puts [format "clock tree: %d ungated registers and %d clock gates, bank at (%.1f
   [llength $ungated] [llength $gates] [expr {$bank_x / $units}] [expr {$bank_y / $units}]]
 
 # Balance
-# A group whose mean arrival is early by more than the tolerance against the
-# latest group at the slow corner gets delay buffers in front of its group
-# buffer, one for each 30 ps of the gap and at most three. A buffer gave 16
-# to 40 ps there once the bank was legalized, so the count is set once from
-# the tree as built, rather than stepped.
+# A group whose mean arrival is early against the latest group at the slow
+# corner gets delay buffers in front of its group buffer, one for each 30 ps
+# of the gap (from 22 ps on) and at most three. A buffer gave 16 to 40 ps
+# there once the bank was legalized, so the count is set once from the tree
+# as built, rather than stepped.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set balance_tolerance 15
 set delay_step 30
 set delay_cell BUFx4_ASAP7_75t_R
 set built [lmap group $groups {mean_arrival [lindex $group 1] slow}]
 set target [tcl::mathfunc::max {*}$built]
 set added 0
 foreach group $groups arrival $built {
-  if {$target - $arrival <= $balance_tolerance} {
-    continue
-  }
   set name [[lindex $group 0] getName]
   lassign [iterm_xy [[lindex $group 0] findITerm A]] x y
-  set count [expr {min(3, max(1, round(($target - $arrival) / $delay_step)))}]
+  set count [expr {min(3, int(($target - $arrival) / $delay_step + 0.25))}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
       -location [list [expr {$x / $units}] [expr {$y / $units}]] \
@@ -230,3 +231,40 @@ foreach group $groups before $built arrival $arrivals {
 close $group_report
 puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner, %d delay buffers" \
   [llength $groups] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $added]
+
+# Port registers
+# The port budgets count from the mean arrival at all registers, so a leaf
+# whose port registers come early by more than the tolerance at the slow
+# corner gets a delay buffer. Late ones are left to hold repair: moved up a
+# stage onto their group buffer, the conditioner's dragged the whole ungated
+# group 40 ps later.
+source flow/scripts/port_registers.tcl
+set port_tolerance 10
+set all_registers [concat {*}[lmap group $groups {lindex $group 1}]]
+set leaves {}
+foreach pair [port_register_pairs $block] {
+  set clock_pin [[lindex $pair 0] findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  dict lappend leaves [$leaf getName] [string map {[ \[ ] \]} [[lindex $pair 0] getName]]/CLK
+}
+set reference [mean_arrival $all_registers slow]
+estimate_parasitics -placement
+set delayed 0
+dict for {leaf pins} $leaves {
+  if {$reference - [mean_arrival $pins slow] <= $port_tolerance} {
+    continue
+  }
+  lassign [iterm_xy [[$block findInst $leaf] findITerm A]] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $leaf/A] \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+    -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
+  incr delayed
+}
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+set late 0.0
+dict for {leaf pins} $leaves {
+  set late [expr {max($late, [mean_arrival $pins slow] - $reference)}]
+}
+puts [format "port registers: %d leaves, %d delayed, latest leaf %.1f ps after the mean" \
+  [dict size $leaves] $delayed $late]
