@@ -233,13 +233,19 @@ puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner
   [llength $groups] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $added]
 
 # Port registers
-# The port budgets count from the mean arrival at all registers, so a leaf
-# whose port registers come early by more than the tolerance at the slow
-# corner gets a delay buffer. Late ones are left to hold repair: moved up a
-# stage onto their group buffer, the conditioner's dragged the whole ungated
-# group 40 ps later.
+# The port budgets count from the mean arrival at all registers, and the
+# port registers stand at the partition's edges, on the farthest leaves of
+# their groups. Late by 40 ps at SS, the conditioner's took seven hold buffers
+# on each input, and then missed setup. A leaf whose port registers are late
+# by more than the tolerance at the slow corner moves to a port tap, a buffer
+# on the trunk beside the root, and the tap takes delay buffers while one
+# more still leaves them port_lead or more before the mean. The
+# lead is there because the tap's long wires weigh more at FF, where hold
+# binds, and the input paths have setup to spare. A leaf that comes early by
+# more than the tolerance gets a delay buffer.
 source flow/scripts/port_registers.tcl
 set port_tolerance 10
+set port_lead 15
 set all_registers [concat {*}[lmap group $groups {lindex $group 1}]]
 set leaves {}
 foreach pair [port_register_pairs $block] {
@@ -248,10 +254,38 @@ foreach pair [port_register_pairs $block] {
   dict lappend leaves [$leaf getName] [string map {[ \[ ] \]} [[lindex $pair 0] getName]]/CLK
 }
 set reference [mean_arrival $all_registers slow]
+set late_pins {}
+set moved 0
+foreach leaf [dict keys $leaves] {
+  set pins [dict get $leaves $leaf]
+  if {[mean_arrival $pins slow] - $reference <= $port_tolerance} {
+    continue
+  }
+  if {!$moved} {
+    set port_tap [clock_buffer $group_cell clock_port_tap $bank_x $bank_y]
+    [$port_tap findITerm A] connect $trunk
+    set port_net [clock_net clock_port_tap]
+    [$port_tap findITerm Y] connect $port_net
+  }
+  set input [[$block findInst $leaf] findITerm A]
+  $input disconnect
+  $input connect $port_net
+  lappend late_pins {*}$pins
+  incr moved
+}
 estimate_parasitics -placement
+for {set index 0} {$moved && $index < 6} {incr index} {
+  if {[mean_arrival $late_pins slow] > $reference - $port_lead - $delay_step + 5} {
+    break
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_port_tap/A] \
+    -location [list [expr {$bank_x / $units}] [expr {$bank_y / $units}]] \
+    -buffer_name clock_port_tap_delay_$index -net_name clock_port_tap_delayed_$index
+  estimate_parasitics -placement
+}
 set delayed 0
 dict for {leaf pins} $leaves {
-  if {$reference - [mean_arrival $pins slow] <= $port_tolerance} {
+  if {$reference - [mean_arrival $pins slow] <= $port_lead + $port_tolerance} {
     continue
   }
   lassign [iterm_xy [[$block findInst $leaf] findITerm A]] x y
@@ -266,5 +300,5 @@ set late 0.0
 dict for {leaf pins} $leaves {
   set late [expr {max($late, [mean_arrival $pins slow] - $reference)}]
 }
-puts [format "port registers: %d leaves, %d delayed, latest leaf %.1f ps after the mean" \
-  [dict size $leaves] $delayed $late]
+puts [format "port registers: %d leaves, %d on the port tap, %d delayed, latest leaf %.1f ps after the mean" \
+  [dict size $leaves] $moved $delayed $late]
