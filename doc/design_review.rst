@@ -136,3 +136,114 @@ Two points were raised without a failing case and are settled in the
 specification. A configuration packet inside a window is a sequence error
 checked before the configuration hold, so the stream cannot deadlock. The
 delay tables must be written again after a BIST run.
+
+Review of the first full pass
+-----------------------------
+
+The layouts and sign-off runs of R4 and R5 were read against the same
+requirements. Each finding below came with the report lines that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's registers see about 600 ps of clock and the partitions 310
+       to 423 ps, so the 5% derates take about 10% of the insertion from
+       every port path: the top's -24.6 ps and 50.6 ps of port skew.
+     - serious
+     - Each partition's tree is built in five stages from a root at the
+       middle of its registers, with the clock gates in a bank beside it
+       (specification, "Clock tree and insertion delay").
+     - ``reports/4_cts_clock.txt`` and ``scripts/checks/clock_levels.tcl``
+       on R6 against R4 and R5.
+   * - C2
+     - The tree builder put ``delaybuf`` chains in front of the ungated
+       registers, which the clock stage then trimmed.
+     - serious
+     - The ungated registers have a group buffer on the trunk like any
+       gate's group, so the groups balance by construction. Only groups with
+       few registers get up to three delay buffers. The trim is gone.
+     - ``reports/4_cts_groups.txt`` of R6.
+   * - C3
+     - In the conditioner the ``cf_data_in`` path ran across the partition to
+       the ``cf_data_out`` register (-14.2 ps), and late port registers took
+       up to nine hold buffers on each input.
+     - serious
+     - Port registers are found by query and held next to their pins through
+       global placement. Leaves of late port registers move to a port tap on
+       the trunk. The floorplan check fails a port register more than 10 um
+       from its pin, and was seen to fail on the R4 placement (107.5 um).
+     - ``scripts/check_floorplan.tcl`` on R6, and sign-off ``slack`` and
+       ``clocks``.
+   * - C4
+     - After repairing one slew buffer and four hold buffers, the ECO stage's
+       detailed route rerouted the whole die and ended with 169 or about 790
+       violations.
+     - serious
+     - The ECO stage repairs incrementally and keeps every clean route.
+     - An ECO pass on a routed partition that ends with no router or DRC
+       marker.
+   * - C5
+     - One repair buffer drove 106 loads, 0.328 ns of slew against 0.32 at
+       FF.
+     - serious
+     - Every repair keeps a 20% slew and capacitance margin and a fanout
+       limit of 24.
+     - Sign-off ``electrical`` of the tile.
+   * - C6
+     - The top's grid dropped 2.49% on ``VSS`` at the power map, against the
+       top's 2%.
+     - serious
+     - The grid at the power map is designed from the IR map.
+     - Sign-off ``ir`` of the top.
+   * - C7
+     - ``scan_in[14]`` crossed the die in three repeater stages of 130 ps
+       (-20.5 ps in flat ``func``), and flat hold missed by 1.7 ps at
+       ``u_input.spare_beat[4]``.
+     - serious
+     - Repeaters sized for the 420 um run at the top.
+     - ``scripts/checks/flat_timing.tcl``.
+   * - C8
+     - The conditioner's mutants were caught 24 of 30.
+     - serious
+     - New samples in the ``config`` and ``reset`` cases catch four of the
+       six survivors. The other two cannot be seen at the ports under the
+       interface's rules (``runs/r2_mutants.rst``).
+     - Sign-off ``mutants``: 28 of 30 and 18 of 20.
+   * - C9
+     - The first placement record said that the lanes hold 64 real 8x8
+       multiplies. ``srp_tile_lane.sv`` has 32.
+     - minor
+     - The record is corrected, and the cells by unit come from
+       ``scripts/unit_cells.tcl``.
+     - ``make unit-cells``.
+   * - C10
+     - The top's own regions start at 23.5% against 52%.
+     - minor
+     - One sizing attempt of the regions and the band within the die-area
+       goal.
+     - ``scripts/check_floorplan.tcl`` on the top.
+   * - C11
+     - The conditioner's sign-off folder was emptied before the top's run,
+       so the top counted no power for it.
+     - serious
+     - ``make signoff`` runs the top's whole run only after the partitions'
+       runs have ended and their reports exist, and every partial run of the
+       Makefile has a folder of its own. Whole runs of the tile, partial runs
+       with their own folder and early runs were each seen to leave the
+       conditioner's folder alone. The one command that empties it is a
+       whole run of the conditioner itself, so a run of it that was started
+       and stopped is the likely cause.
+     - ``make signoff``.
+   * - C12
+     - ``make signoff`` had never run as one command.
+     - serious
+     - Each closure pass ends with one whole ``make signoff`` from a clean
+       checkout.
+     - The record of that run in ``runs/``.

@@ -241,11 +241,13 @@ puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner
 # on the trunk beside the root, and the tap takes delay buffers while one
 # more still leaves them port_lead or more before the mean. The
 # lead is there because the tap's long wires weigh more at FF, where hold
-# binds, and the input paths have setup to spare. A leaf that comes early by
+# binds: 15 ps at SS still left the conditioner's inputs six hold buffers
+# each. The input paths have setup to spare, and an output launched early
+# still meets its hold. A leaf that comes early by
 # more than the tolerance gets a delay buffer.
 source flow/scripts/port_registers.tcl
 set port_tolerance 10
-set port_lead 15
+set port_lead 30
 set all_registers [concat {*}[lmap group $groups {lindex $group 1}]]
 set leaves {}
 foreach pair [port_register_pairs $block] {
