@@ -79,6 +79,12 @@ if {$repair_needed} {
   grt::have_routes
 
   # Repair
+  # Design repair keeps the wire-load estimate on a routed database unless
+  # told otherwise (EST-0027), and then buffers with no wires at all. It
+  # estimates the nets it changes as placed, because their global routes
+  # from the database can miss a pin (RSZ-0074). Timing repair switches to
+  # routed parasitics by itself.
+  est::set_parasitics_src placement
   if {$electrical_violations} {
     puts "ECO: $electrical_violations slew and capacitance violations"
     repair_design
@@ -167,10 +173,10 @@ if {$repair_needed} {
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
   puts "ECO: $added cells added, $resized resized, $removed removed"
 
-  # Wires of changed nets
-  set rerouted 0
+  # Changed nets
+  set routed_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
@@ -182,91 +188,190 @@ if {$repair_needed} {
         set changed 1
       }
     }
-    if {$changed} {
+    # Repair also strips the wires of nets that it touches and then leaves
+    # as they were, such as a cell resized and sized back.
+    if {$changed || ([$net getWire] eq "NULL" && [llength $pins] > 1)} {
       destroy_wire $net
-      incr rerouted
+      lappend routed_nets $net
     }
   }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "ECO: wires of $rerouted more nets removed, $unrouted nets to route"
+  set changed_nets [llength $routed_nets]
 
   # Global route of the changed nets
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-  # Detailed route
-  # After an ECO the router can stop on a pin without access point
-  # (DRT-1231) on a net that repair did not touch. That net loses its wire
-  # too, and the router starts again. The error carries only its number, so
-  # the names are read from the router's output.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # Areas around the changed cells
+  # A held wire cannot move, so a net with a wire on M1 to M3 within 0.1 um
+  # of a changed cell is routed again as well, to leave the cell's pins room
+  # for their access. The areas are binned by 2 um for the search.
+  set margin [expr {round(0.1 * $units)}]
+  set bin_size [expr {2 * $units}]
+  set areas [dict create]
+  foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x1 y1 x2 y2
+    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+      for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+        dict lappend areas $bin_x,$bin_y $area
+      }
     }
-    set nets {}
-    foreach line [regexp -all -inline {DRT-1231[^\n]*} $output] {
-      foreach word [split $line " ()"] {
-        set word [string trim $word ".,:'"]
-        set net [$block findNet $word]
-        set slash [string last / $word]
-        if {$net eq "NULL" && $slash > 0} {
-          set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-          if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]] ne "NULL"} {
-            set net [$iterm getNet]
+  }
+
+  # Held wires
+  # The router routes again every net that it reads as a signal net, wired
+  # or not. Every other wired net is therefore handed over as a special net,
+  # its wire detached and copied as special wires, which the router takes
+  # for fixed shapes. Its guides are taken off meanwhile, because the
+  # router stops on guides of a special net (DRT-0218).
+  set held [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    set near 0
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
           }
+          set via_box [$via getBBox]
+          lappend shapes [list $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set level [$layer getRoutingLevel]
         }
-        if {$net ne "NULL"} {
-          lappend nets $net
+        if {$near || $level > 3 || ![dict size $areas]} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+          for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+            if {![dict exists $areas $bin_x,$bin_y]} {
+              continue
+            }
+            foreach area [dict get $areas $bin_x,$bin_y] {
+              lassign $area area_x1 area_y1 area_x2 area_y2
+              if {$x1 < $area_x2 && $area_x1 < $x2 && $y1 < $area_y2 && $area_y1 < $y2} {
+                set near 1
+              }
+            }
+          }
         }
       }
     }
-    if {$attempt >= 3 || ![llength $nets]} {
-      error $message
-    }
-    foreach net [lsort -unique $nets] {
-      puts "ECO: no access point on [$net getName], its wire is removed"
+    if {$near} {
       destroy_wire $net
+      lappend routed_nets $net
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $special_wire {*}$shape NONE
+    }
+    dict set held $net [list $wire $guides]
+  }
+  set nearby_nets [expr {[llength $routed_nets] - $changed_nets}]
+  puts "ECO: $changed_nets changed nets and $nearby_nets nets near changed cells to route, [dict size $held] wires held"
+  set listing [open $reports/5_eco_nets.txt w]
+  foreach net $routed_nets {
+    puts $listing [$net getName]
+  }
+  close $listing
+
+  # Access points
+  # Once nets are special, the access points that the route stage left in
+  # the database crash the router as it writes its own (in
+  # dbITerm::setAccessPoint), so they are cleared first.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
     }
   }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  # Detailed route of the changed and nearby nets
+  # A pin without access point (DRT-1231) can only be on one of these nets,
+  # since the others are not routed, and it counts as a failed route.
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
   set violations [detailed_route_num_drvs]
 
-  # Antennas
-  # Long nets that were routed again can break the antenna rules anew.
-  for {set round 0} {[check_antennas -report_file $reports/5_eco_antennas.txt]} {incr round} {
-    if {$round >= 3} {
-      error "antenna violations after detailed routing, see $reports/5_eco_antennas.txt"
+  # Held wires back
+  dict for {net record} $held {
+    lassign $record wire guides
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
     }
-    repair_antennas -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
+    $net clearSpecial
+    destroy_wire $net
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+  }
+
+  # Outcome
+  set failure ""
+  if {$route_failed} {
+    set failure "detailed route stopped: $message"
+    foreach line [regexp -all -inline {\[ERROR [^\n]*} $output] {
+      append failure "\n$line"
+    }
+  } elseif {$violations > 0} {
+    set failure "$violations routing violations after the ECO, see 5_eco_drc.rpt"
+  } elseif {[check_antennas -report_file $reports/5_eco_antennas.txt]} {
+    set failure "antenna violations after the ECO, see 5_eco_antennas.txt"
+  } elseif {![design_is_routed -verbose]} {
+    set failure "nets left unrouted after the ECO"
   }
 
   # A change that does not route clean is dropped, and the routed database
-  # stands as it was, with its misses left for sign-off to list. The router
-  # here routes the whole die again after an ECO, and in R5 it left 169 and
-  # some 790 violations in the partitions.
-  if {$violations > 0} {
+  # stands as it was, with its misses left for sign-off to list.
+  if {$failure ne ""} {
     write_db $build/5_eco_failed.odb
-    set failure [open $reports/5_eco_failed.txt w]
-    puts $failure "$violations routing violations after the ECO, see 5_eco_drc.rpt and 5_eco_failed.odb"
-    puts $failure "5_eco.odb is the routed database unchanged"
-    close $failure
-    puts "ECO: $violations routing violations, so the change is dropped and the routed database stands"
+    set report [open $reports/5_eco_failed.txt w]
+    puts $report $failure
+    puts $report "5_eco_failed.odb holds the change, 5_eco.odb is the routed database unchanged"
+    close $report
+    puts "ECO: $failure"
+    puts "ECO: the change is dropped and the routed database stands"
     file copy -force $build/5_route.odb $build/5_eco.odb
     file copy -force $build/5_route.def $build/5_eco.def
     file copy -force $build/5_route.spef $build/5_eco.spef
     exit 0
   }
-  if {![design_is_routed -verbose]} {
-    error "some nets are not routed"
-  }
+  file delete $reports/5_eco_failed.txt
   global_connect
 
   # Database before extraction, which drops the router's patches
