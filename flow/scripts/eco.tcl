@@ -21,9 +21,11 @@ report_corner_slack $reports/5_eco_before.txt
 # Margins
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in the environment override the
 # level's, so that a trial can force a repair.
-# Hold keeps 5 ps by default, because in flat timing a partition's clock
+# Hold keeps 8 ps by default, because in flat timing a partition's clock
 # pin sees the top's tree rather than the ideal edge of its own session.
-set default_margins {setup 0 hold 5}
+# Setup keeps 10 ps, because the slack extracted after the ECO came in 2.5 to
+# 3 ps under what repair had estimated on R5's routed tile.
+set default_margins {setup 10 hold 8}
 foreach side {setup hold} {
   if {![info exists eco_${side}_margin]} {
     set eco_${side}_margin [dict get $default_margins $side]
