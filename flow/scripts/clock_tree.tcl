@@ -35,6 +35,8 @@ proc clock_buffer {cell name x y} {
   return $inst
 }
 
+# Nets never take an instance's name, which would make the SPEF name map
+# ambiguous.
 proc clock_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
@@ -101,13 +103,13 @@ proc build_group {driver group_name sinks} {
     lassign [centroid $mid_cluster] x y
     set mid [clock_buffer $mid_cell ${group_name}_mid_$mid_index $x $y]
     [$mid findITerm A] connect $mid_net_in
-    set leaf_net_in [clock_net ${group_name}_mid_$mid_index]
+    set leaf_net_in [clock_net ${group_name}_mid_${mid_index}_out]
     [$mid findITerm Y] connect $leaf_net_in
     foreach leaf $mid_cluster {
       lassign $leaf cluster x y
       set buffer [clock_buffer $leaf_cell ${group_name}_leaf_$index $x $y]
       [$buffer findITerm A] connect $leaf_net_in
-      set sink_net [clock_net ${group_name}_leaf_$index]
+      set sink_net [clock_net ${group_name}_leaf_${index}_out]
       [$buffer findITerm Y] connect $sink_net
       foreach sink $cluster {
         set iterm [lindex $sink 0]
@@ -266,7 +268,7 @@ foreach leaf [dict keys $leaves] {
   if {!$moved} {
     set port_tap [clock_buffer $group_cell clock_port_tap $bank_x $bank_y]
     [$port_tap findITerm A] connect $trunk
-    set port_net [clock_net clock_port_tap]
+    set port_net [clock_net clock_port_tap_out]
     [$port_tap findITerm Y] connect $port_net
   }
   set input [[$block findInst $leaf] findITerm A]

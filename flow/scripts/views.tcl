@@ -14,6 +14,19 @@ if {$::env(VIEW) eq "lef"} {
   set view $build/views/${level}_$corner.lib
   write_timing_model -library_name ${level}_$corner -cell_name $level $view
 
+  # Mean clock arrival at the port registers, which the top's spine balances
+  # its own registers to
+  source flow/scripts/clock.tcl
+  source flow/scripts/port_registers.tcl
+  set_propagated_clock [all_clocks]
+  set port_pins [lmap pair [port_register_pairs [ord::get_db_block]] {
+    string cat [string map {[ \[ ] \]} [[lindex $pair 0] getName]] /CLK
+  }]
+  if {![llength $port_pins]} {
+    error "no port register found in $level"
+  }
+  set port_mean [format %.2f [mean_arrival $port_pins default]]
+
   # The arcs of the model already hold the partition's own clock latency,
   # and OpenSTA applies the clk pin's min and max_clock_tree_path on top of
   # them at the top. At the tile's inputs that took some 200 ps from setup
@@ -30,6 +43,7 @@ if {$::env(VIEW) eq "lef"} {
     }
     lappend delays "${kind}_clock_tree_path $delay"
   }
+  lappend delays "port_register_mean $port_mean"
   if {![regsub {pin\("clk"\) \{} $text "pin(\"clk\") \{\n      /* insertion delay, rise: [join $delays {, }] */" text]} {
     error "$view has no clk pin"
   }
