@@ -19,22 +19,28 @@ set scan_exclude {u_reset.u_sync.*}
 # The row runs west to east: the west region, the conditioner, the four tiles
 # and the east region, 6 um apart, over a south band. Partitions stand on a
 # 0.576 um grid, the common pitch of the M1 to M7 tracks, so that their pins
-# stay on the top's tracks. In um, from the core edge at 1.08:
-#   west region 8 and channel 6, rounded up to the grid: conditioner at 15.552
+# stay on the top's tracks. Each region is sized to what it holds (R4 final
+# cell areas: west 206 um2, band 145 um2, east 578 um2 besides the power map).
+# In um, from the core edge at 1.08:
+#   west region 4 (its 206 um2 of cells fill 28% of it) and
+#   channel 6, rounded up to the grid: conditioner at 11.520
 #   conditioner 68.634 + 6 = 74.634, rounded up to a step of 74.880
 #   tile 77.760 + 6 = 83.760, rounded up to a step of 84.096
-#   tile 3 ends at 420.480, then a channel of 6 and an east region of 19
-#   (the power map of 8.36 with its 10 um halo), to 445.480
-# That is 8,230 sites (444.420 um). The band is 8.712 um tall, so the
-# partitions stand at 9.792 and end at 177.192, inside 653 rows (176.31 um)
-# that reach 177.39. The die is 446.58 by 178.47 um, 2.502 to 1.
-set core_rows 653
-set core_sites 8230
+#   tile 3 ends at 416.448, then the power map's 10 um halo, which covers
+#   the 6 um channel, and the power map of 8.36, to 434.808
+# That is 8,032 sites (433.728 um). The band holds no more than the clock
+# spine, the reset and test registers and the scan repeaters, at about 6% of
+# its rows, but global placement diverged (GPL-0305) in a band of 17 rows.
+# At 21 rows (5.832 um) the partitions stand at 6.912 and end at 174.312,
+# inside 642 rows (173.34 um) that reach 174.42. The die is 435.888 by
+# 175.50 um (76,498 um2), 2.484 to 1.
+set core_rows 642
+set core_sites 8032
 set core_margin 1.08
 set partition_grid 0.576
 set partition_order {u_cond u_tile0 u_tile1 u_tile2 u_tile3}
-set west_region 8
-set band_height 8.712
+set west_region 4
+set band_height 5.832
 set channel 6
 
 proc place_level_macros {block} {
@@ -94,11 +100,41 @@ set pdn_pin_layers {M9}
 # Upper grid
 # pdngen's default via arrays break the deck's cut spacing above M6, so the
 # M6-M7 and M8-M9 connections get their own cut pitch.
+# The power map at the east edge was the farthest load from the M9 straps,
+# with 2.49% of drop on VSS against the top's 2% (R4): its VSS strap on M9
+# stood 26 um west of it, and half of its drop came from that run along M8
+# and half from its own few vias. M8 and M9, which carry nothing else, are
+# therefore twice as dense as before, and the M9 pattern is laid so that one
+# VDD and one VSS strap stand over the power map. Over the power map, whose
+# obstructions end at M4, three more M5 pairs join the two of the core grid
+# between its supply pins and M6, and two M7 pairs carry its current up to
+# M8.
 proc pdn_level_hook {} {
   global partitions
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core_x [expr {double([[$block getCoreArea] xMin]) / $units}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+      set power_map [$inst getBBox]
+    }
+  }
+  set map_west [expr {double([$power_map xMin]) / $units - $core_x}]
+  set map_middle [expr {double([$power_map xMin] + [$power_map xMax]) / 2 / $units - $core_x}]
+
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
+  set m9_offset [expr {fmod($map_middle - 1.8, 20.0)}]
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 \
+    -offset [format %.3f $m9_offset]
+
+  # Power map
+  set m5_first [expr {0.3 + 5.4 * ceil(($map_west - 0.3) / 5.4)}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 \
+    -offset [format %.3f [expr {$m5_first + 1.35}]] -number_of_straps 3
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 4.32 \
+    -offset [format %.3f [expr {$map_west + 1.0}]] -number_of_straps 2
+
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -119,6 +155,67 @@ set max_utilization 95
 # move to a free row, at worst the full height of a partition away.
 set max_displacement {50 170}
 
+# Scan repeaters
+# A scan net runs up to 420 um along the band between a scan port and a
+# partition's scan pin. Repair leaves it with BUFx2 and BUFx3 repeaters of
+# about 130 ps each (R4), which flat timing misses by 20 ps, so every
+# repeater on such a net is made a BUFx12.
+set scan_repeater BUFx12_ASAP7_75t_R
+
+proc scan_repeaters {bterm} {
+  set repeaters {}
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    if {$input} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return $repeaters
+        }
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set next [$inst findITerm Y]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return $repeaters
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set next [$inst findITerm A]
+        }
+      }
+    }
+    if {$next eq "" || [$next getNet] eq "NULL"} {
+      return {}
+    }
+    lappend repeaters [$next getInst]
+    set net [$next getNet]
+  }
+  return {}
+}
+
+proc place_level_hook {} {
+  global scan_repeater max_displacement
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_*\[*} [$bterm getName]]} {
+      continue
+    }
+    foreach inst [scan_repeaters $bterm] {
+      replace_cell [$inst getName] $scan_repeater
+      incr count
+    }
+  }
+  puts "scan repeaters: $count made $scan_repeater"
+  detailed_placement -max_displacement $max_displacement
+}
+
 # Clock tree
 # The memories need 50 ps of hold on every input at every corner, so they
 # are clocked 60 ps ahead of the registers that drive them at the fast
@@ -126,20 +223,35 @@ set max_displacement {50 170}
 set memory_clock_lead 60
 set memory_clock_tolerance 10
 set hold_margin 10
-# The spine has a repeater every 75 um, and every tap is brought within
-# 10 ps of the latest at the slow corner.
-set spine_step 75
-set spine_tolerance 10
+# The spine is driven by BUFx24 repeaters, which take 110 um of band wire
+# each, and the delay buffers in front of the early taps are BUFx4 of about
+# 31 ps at the slow corner.
+set spine_buffer BUFx24_ASAP7_75t_R
+set spine_step 110
+set delay_buffer_step 31
+# The last delay buffer of each tap takes one of these sizes, for a finer step.
+set delay_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# The west and east regions are cut into slabs of 42 um, each with a tap.
+set region_slab 42
 # The tree builder leaves alone a net that one of its own buffers drives, so
-# the region taps are of a kind that it does not use.
+# the group taps are of a kind that it does not use.
 set clock_tap_buffer BUFx16f_ASAP7_75t_R
 
 # Routing
 # Signals and clocks stay on M7 and below. M8 and M9 carry only the power grid.
 set routing_top_layer M7
+# Clocks take M5 to M7, so that every west-east clock wire, the spine above
+# all, runs on M6: M7 is vertical in the kit, and M4 has 1.7 times the
+# resistance of M6.
+set clock_layers M5-M7
 set route_adjustment 0.25
 # The top's paths across the die to the partitions' scan ports missed by up
 # to 280 ps after the tree while the scan ports stood mid-edge. Detailed
 # routing starts at up to 300 ps of miss, so that the first pass reaches a
 # GDS and a sign-off run, which list what is left.
 set route_start_slack -300
+
+proc route_level_hook {} {
+  global routing_top_layer clock_layers
+  set_routing_layers -signal M2-$routing_top_layer -clock $clock_layers
+}
