@@ -28,62 +28,13 @@ set partition_south [expr {double([$first yMin]) / $units}]
 
 # Port register insertion
 # The top's registers talk to the partitions' port registers, which need not
-# be their latest. The timing view gives the latest register's insertion
-# (max_clock_tree_path). The partition's own sign-off run lists its port
-# registers and every register's arrival, and the port registers' mean lies
-# that far before its latest register. The run must be of the same layout
-# as the view.
-proc signoff_lines {file_name kind} {
-  if {![file exists $file_name]} {
-    error "$file_name is missing: the top's clock needs the partition's sign-off run"
-  }
-  set lines {}
-  set channel [open $file_name]
-  while {[gets $channel line] >= 0} {
-    if {[string match "$kind\t*" $line]} {
-      lappend lines [split $line \t]
-    }
-  }
-  close $channel
-  return $lines
-}
-
+# be their latest. The views stage keeps the mean clock arrival at the port
+# registers in a comment on the clk pin of each timing view.
 proc port_register_insertion {partition corner_name} {
-  global port_insertions
-  if {[info exists port_insertions($partition,$corner_name)]} {
-    return $port_insertions($partition,$corner_name)
-  }
   set view build/$partition/views/${partition}_$corner_name.lib
-  if {![regexp {max_clock_tree_path ([-0-9.]+)} [exec cat $view] -> latest]} {
-    error "$view gives no max_clock_tree_path"
+  if {![regexp {port_register_mean ([-0-9.]+)} [exec cat $view] -> insertion]} {
+    error "$view gives no port_register_mean"
   }
-  set run build/signoff/$partition
-  set layout build/$partition/6_final.gds
-  set digest [lindex [exec sha256sum $layout] 0]
-  if {![regexp "\"$layout\":\\s*\"$digest\"" [exec cat $run/report.json]]} {
-    error "$run is not a sign-off run of $layout"
-  }
-  set tag [dict get {slow SS typical TT fast FF} $corner_name]
-  set ports {}
-  foreach fields [signoff_lines $run/timing/func/SS/audit.tsv port_register] {
-    dict set ports [lindex $fields 1] 1
-  }
-  set latest_sink -1e9
-  set sum 0.0
-  set count 0
-  foreach fields [signoff_lines $run/timing/func/$tag/sta.tsv sink] {
-    lassign $fields kind clock pin arrival
-    set latest_sink [expr {max($latest_sink, $arrival)}]
-    if {[dict exists $ports $pin]} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "$run lists no arrival at a port register at $tag"
-  }
-  set insertion [expr {$latest - 1000.0 * ($latest_sink - $sum / $count)}]
-  set port_insertions($partition,$corner_name) $insertion
   return $insertion
 }
 
