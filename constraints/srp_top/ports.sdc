@@ -1,7 +1,11 @@
 # Ports of srp_top
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Tied partition outputs
