@@ -705,7 +705,7 @@ Outline and placement
 The die is a 5:2 rectangle with the long side west to east, and it is sized
 bottom up. Each partition's core starts at 52% utilization (its synthesized
 cells and macros over its core area), and every partition is as tall as the
-die allows above a south band of 8.7 um. The partitions stand in a row in the
+die allows above a south band of 5.83 um. The partitions stand in a row in the
 order of the data flow, with plain channels of about 6 um between them.
 
 .. code-block:: text
@@ -719,12 +719,14 @@ order of the data flow, with plain channels of about 6 um between them.
     +------------------------------------------------------+
     south
 
-For a partition core of height ``h`` the row is about ``76.5 + 60,925 / h``
-um wide, where 60,925 um2 is the sum of the five partition cores and 76.5 um
-holds the two regions, the channels and the margins. The die is ``h + 13``
-um tall, so 5:2 asks for ``h`` near 165 um. With 612 rows of 0.27 um the
-partition cores are 165.24 um tall and the die is 446.58 x 178.47 um
-(2.502 to 1).
+With 612 rows of 0.27 um the partition cores are 165.24 um tall, the height
+at which the die comes out near 5:2. Each region of the top is sized to what
+it holds. The west region is 4 um wide (206 um2 of cells in R4). The east
+region is the power map with the part of its 10 um halo that the channel
+beside tile 3 does not already cover. The band is 21 rows (5.83 um), which
+its horizontal tracks at the east end need: a band of 17 rows, which its
+cells alone would allow, made global placement diverge. The die is then
+435.888 x 175.50 um (76,498 um2, 2.484 to 1), under the 79,702 um2 goal.
 
 .. list-table::
    :header-rows: 1
@@ -743,22 +745,22 @@ partition cores are 165.24 um tall and the die is 446.58 x 178.47 um
      - 68.63 x 167.40
    * - top west region
      - input buffer, checker, decoder, BIST controller
-     - 8 wide
+     - 4 wide
      -
    * - top east region
-     - power map 8.36 x 42 with its 10 um halo, peak search, divider,
+     - power map 8.36 x 42 and 4 um of its halo, peak search, divider,
        report formatter
-     - 19 wide
+     - 12.36 wide
      -
    * - top south band
      - reset synchronizer and pipeline, clock spine, west-east registers
-     - 8.7 tall
+     - 5.83 tall
      -
 
-The top's own regions cannot start at 52%. The east region must hold the
-power map with its 10 um halo over the whole height of the partitions, and
-that alone is more area than all of the top's own cells need at 52%, so the
-two regions start at 23.5% (R4, floorplan check).
+The top's own regions cannot start at 52%. For that the two regions
+together would have to be 12.4 um wide, and the east region alone must be
+12.36 um wide over the partitions' full height to hold the power map and
+the rest of its halo. They start at 38.5% (R6, floorplan check).
 
 The partition cores were sized from the first synthesis (R1, 5,087.5 um2 of
 cells in the tile and 2,899.3 um2 in the conditioner). The frozen netlists

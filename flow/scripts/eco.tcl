@@ -343,6 +343,26 @@ if {$repair_needed} {
     }
   }
 
+  # Markers on the routed nets
+  # The router treats the held wires as fixed special wiring and does not
+  # count its spacing to them. On R7 every marker of sign-off's routing check
+  # (37 on the tile, 196 of 203 on the conditioner) touched a net that the
+  # ECO had routed, against none after the route stage. The router's checker
+  # runs again on the whole result, and a marker on a routed net fails the
+  # change.
+  set routed_names [lmap net $routed_nets {$net getName}]
+  drt::check_drc -output_file $reports/5_eco_check.rpt
+  set eco_markers 0
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [exec cat $reports/5_eco_check.rpt]] {
+    foreach source [regexp -all -inline {net:(\S+)} $sources] {
+      if {[string match net:* $source] && [string range $source 4 end] in $routed_names} {
+        incr eco_markers
+        break
+      }
+    }
+  }
+  puts "ECO: $eco_markers checker markers on routed nets"
+
   # Outcome
   set failure ""
   if {$route_failed} {
@@ -352,6 +372,8 @@ if {$repair_needed} {
     }
   } elseif {$violations > 0} {
     set failure "$violations routing violations after the ECO, see 5_eco_drc.rpt"
+  } elseif {$eco_markers > 0} {
+    set failure "$eco_markers checker markers on routed nets after the ECO, see 5_eco_check.rpt"
   } elseif {[check_antennas -report_file $reports/5_eco_antennas.txt]} {
     set failure "antenna violations after the ECO, see 5_eco_antennas.txt"
   } elseif {![design_is_routed -verbose]} {

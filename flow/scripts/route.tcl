@@ -22,7 +22,10 @@ report_corner_slack $reports/5_route_global.txt
 # Repair on global-route parasitics
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# Hold is repaired with 15 ps more than the level's margin. Extracted hold
+# came out 15 to 25 ps under the global-route estimate at FF on R7's
+# partitions, and the ECO that mended it left spacing markers.
+repair_timing -hold -hold_margin [expr {$hold_margin + 15}] -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt

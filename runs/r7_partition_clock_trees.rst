@@ -1,0 +1,91 @@
+R7: partition clock trees, port registers and the incremental ECO
+==================================================================
+
+R4 and R5 built the partitions' trees with the tree builder. Its H-tree under
+every clock gate split down to 15 sinks a region, with a buffer at nearly
+every level, and a tree of three levels above the gates fed them. Each stage
+of ``BUFx12`` took 40 to 55 ps at SS, so a tile register saw eight or nine
+stages:
+
+.. code-block:: text
+
+     2   18.45   82.75   36.21   36.21 ^ clk (in)
+     1    4.66   19.28   58.14   94.35 ^ delaybuf_14_clk/Y (BUFx12_ASAP7_75t_R)
+     1    8.22   21.92   39.32  133.67 ^ delaybuf_15_clk/Y (BUFx12_ASAP7_75t_R)
+     2   17.61   33.14   48.57  182.24 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_R)
+     2   13.85   29.35   48.89  231.13 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_R)
+     4   18.74   36.57   53.10  284.23 ^ clkbuf_1_0_0_clk_regs/Y (BUFx12_ASAP7_75t_R)
+     2    5.41   17.75   48.60  332.83 ^ clkbuf_3_0_0_clk_regs/Y (BUFx12_ASAP7_75t_R)
+    11   24.62   42.69   49.15  381.98 ^ clkbuf_4_1__f_clk_regs/Y (BUFx12_ASAP7_75t_R)
+     7    7.40   24.13   52.52  434.51 ^ clkbuf_leaf_10_clk_regs/Y (BUFx8_ASAP7_75t_R)
+
+Two trials with the tree builder changed nothing. With the clock gates
+gathered at the middle of the registers before the tree, the tile's mean
+arrival was 449 ps at SS. With leaf clusters of 40 and a diameter of 80 um
+as well, it was 450 ps. The levels come from the builder's own stop rule, so
+the flow now builds the partitions' trees itself
+(``flow/scripts/clock_tree.tcl``, specification "Clock tree and insertion
+delay"): a root, the gates in a bank beside it, a group buffer behind each
+gate and one on the trunk for the ungated registers, mid buffers and leaf
+buffers.
+
+What the first versions of it taught, each seen in a trial at the clock
+tree stage on the R7 placements:
+
+- A root at the clock pin drove the bank over 45 um of M5 with 130 ps of
+  slew. The root now stands at the bank, and the pin's wire carries one
+  input.
+- Clusters limited only by count let one mid buffer of the conditioner's
+  ungated registers drive 16 leaves across the partition, its farthest leaf
+  80 ps after it. Clusters are now also held to 20 um (leaf) and 40 um (mid).
+- The memories' clock buffers climbed onto the clock pin's net and carried
+  their wires to it, which slowed every conditioner register by 60 ps. A
+  memory now has its own buffer beside it and a tap buffer that climbs, and a
+  second pass balances the leads once all hang on the tree.
+- Port registers at the partition's edges sat on the farthest leaves, 40 ps
+  after the mean at SS, so each conditioner input took six or seven hold
+  buffers (about 230 ps at SS) and then missed setup by up to 31 ps. Their
+  leaves now move to a port tap on the trunk, delayed to about 30 ps before
+  the mean.
+- Stacked delay buffers spread by legalization gave 16 to 40 ps each, so
+  padding is set once from the tree as built.
+
+.. list-table:: Clock at the registers after the tree stage (ps)
+   :header-rows: 1
+
+   * - Level
+     - R5 mean SS / FF
+     - R5 spread SS
+     - R7 mean SS / FF
+     - R7 spread SS
+   * - ``srp_tile``
+     - 422.7 / 222.5
+     - 58.1
+     - 326.7 / 184.9
+     - 65.1
+   * - ``srp_cond``
+     - 349.5 / 184.5
+     - 54.8
+     - 328.2 / 180.9
+     - 96.9
+
+The conditioner's wide spread is its port registers, which the port tap
+leaves up to 65 ps before the mean. No delay chain stands in front of the
+ungated registers any more. The memories hold 50.4 to 63.9 ps of lead at FF.
+
+Port registers
+--------------
+
+Every register that captures an input or drives an output is placed next to
+its pin before global placement. The floorplan check found the farthest
+5.7 um from its pin in the tile and 5.4 um in the conditioner, and it fails
+R4's conditioner placement, where one stood 107.5 um away.
+
+ECO
+---
+
+The ECO stage now holds every wire it does not need to change
+(``flow/README``). Before this layout it was tried on copies of R5's routed
+partitions: on the conditioner, 40 hold buffers and 14 resized cells routed
+with no violation in 7 min 55 s, setup going from +0.01 to +10.27 ps at SS
+and hold from -0.42 to +7.54 ps at FF. On R7 it ran on both partitions.
