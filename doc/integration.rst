@@ -11,8 +11,8 @@ controls enter on the south edge.
 Outline and layers
 ------------------
 
-The die is 446.58 by 178.47 um (run R4), a 5:2 rectangle with the long side west to
-east, and the core lies 1.08 um inside it on every side. Signals are routed
+The die is 435.888 by 175.50 um (2.484 to 1, from run R6 on), a 5:2 rectangle with
+the long side west to east, and the core lies 1.08 um inside it on every side. Signals are routed
 on M2 to M7, and M8 and M9 carry only the supply. The abstract marks M1 to
 M9 as blocked over the whole die, so the chip reaches the block only at its
 pins: signals on M4 and M5 at the die edge, and the supply on M9 from above.
@@ -59,10 +59,10 @@ Supply
 ------
 
 The block's supply pins are its M9 straps, which run the full height of the
-die (1.071 to 177.399 um in run R4). Each strap is 1.6 um wide, each rail has one
-every 40 um, and ``VDD`` and ``VSS`` alternate 20 um apart, so the chip's
-bumps or straps can land on either rail every 20 um along the die. The pin
-order document gives the first and last strap of each rail.
+die. Each strap is 1.6 um wide, and each rail has a strap every 20 um, with
+``VDD`` and ``VSS`` in pairs 3.6 um apart, laid so that one pair stands over
+the power map in the south-east corner. The pin order document gives the
+first and last strap of each rail.
 
 Below M9 the block's grid is, from the top's level settings and the power
 grid script:
@@ -78,12 +78,12 @@ grid script:
    * - M9
      - vertical
      - 1.6
-     - 40, ``VDD`` and ``VSS`` 20 apart
+     - 20, ``VDD`` and ``VSS`` 3.6 apart
      - supply pins, to M8 with a cut pitch of 0.114 um
    * - M8
      - horizontal
      - 1.6
-     - 20, ``VDD`` and ``VSS`` 3.2 apart
+     - 10, ``VDD`` and ``VSS`` 3.2 apart
      - to M7
    * - M7
      - vertical
@@ -97,14 +97,18 @@ grid script:
      - 5.4
      - standard-cell rails on M1 and M2
 
+Over the power map the grid has three more M5 pairs, 1.35 um apart, and two
+more M7 pairs, where the macro's obstructions leave those layers free.
+
 The specification allows a static IR drop of 3% of the supply on each rail
 inside the block, shared as 2% in the top's grid and 1% inside a partition.
 Sign-off measures it with the M9 straps held at the nominal supply over
 their whole length, so the drop in the chip's bumps, package and grid down to
 those straps is not part of it. The specification sets no figure for that
 part, and it must be budgeted by the chip on top of the block's 3%. In run R4
-the top's grid dropped 2.49% on ``VSS`` at the power map, over its 2%, and
-with the tile's own 0.40% the block's total was 2.89%.
+the top's grid dropped 2.49% on ``VSS`` at the power map, over its 2%. With
+the grid above, the top's worst drop was 0.82% on either rail in run R6
+(0.27% at the power map).
 
 Clock
 -----

@@ -56,6 +56,24 @@ proc destroy_wire {net} {
   }
 }
 
+# A change that does not route clean, or a repair that stops, is dropped,
+# and the routed database stands as it was, with its misses left for
+# sign-off to list.
+proc drop_change {failure} {
+  global build reports
+  write_db $build/5_eco_failed.odb
+  set report [open $reports/5_eco_failed.txt w]
+  puts $report $failure
+  puts $report "5_eco_failed.odb holds the change, 5_eco.odb is the routed database unchanged"
+  close $report
+  puts "ECO: $failure"
+  puts "ECO: the change is dropped and the routed database stands"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  file copy -force $build/5_route.def $build/5_eco.def
+  file copy -force $build/5_route.spef $build/5_eco.spef
+  exit 0
+}
+
 if {$repair_needed} {
   puts [format "ECO: repairing to %.1f ps of setup and %.1f ps of hold" $eco_setup_margin $eco_hold_margin]
 
@@ -91,8 +109,14 @@ if {$repair_needed} {
     puts "ECO: $electrical_violations slew and capacitance violations"
     repair_design
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  # Timing repair stopped on R8's conditioner when a global route from the
+  # database missed a pin (GRT-0703).
+  if {[catch {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  } message]} {
+    drop_change "timing repair stopped: $message"
+  }
 
   # Remaining hold endpoints
   # Repair can give up on a few hold endpoints (RSZ-0064). Each of those gets
@@ -383,17 +407,7 @@ if {$repair_needed} {
   # A change that does not route clean is dropped, and the routed database
   # stands as it was, with its misses left for sign-off to list.
   if {$failure ne ""} {
-    write_db $build/5_eco_failed.odb
-    set report [open $reports/5_eco_failed.txt w]
-    puts $report $failure
-    puts $report "5_eco_failed.odb holds the change, 5_eco.odb is the routed database unchanged"
-    close $report
-    puts "ECO: $failure"
-    puts "ECO: the change is dropped and the routed database stands"
-    file copy -force $build/5_route.odb $build/5_eco.odb
-    file copy -force $build/5_route.def $build/5_eco.def
-    file copy -force $build/5_route.spef $build/5_eco.spef
-    exit 0
+    drop_change $failure
   }
   file delete $reports/5_eco_failed.txt
   global_connect
