@@ -34,7 +34,7 @@ classifier's pins.
    * - Edge
      - Layer
      - Ports, from south to north or from west to east
-     - Span along the edge in run R4 (um)
+     - Span along the edge in run R8 (um)
    * - west
      - M4
      - ``scan_in[15:0]``, then ``in_valid``, ``in_ready``, ``in_config``,
@@ -43,12 +43,12 @@ classifier's pins.
    * - east
      - M4
      - ``scan_out[15:0]``, then ``out_valid``, ``out_ready``, ``out_data``
-     - 62 to 76 for the scan outputs, 78 to 158 for the stream
+     - 62 to 76 for the scan outputs, 78 to 156 for the stream
    * - south
      - M5
      - ``clk`` at the middle of the edge, then ``rst_n``, ``test_mode``,
        ``scan_en``, ``bist_mode`` 1.008 um apart
-     - 223.3 to 227.4
+     - 218.0 to 222.0
 
 The scan ports take the lowest slots of their edges, because their nets run
 along the south band to the partitions' scan pins. On the east edge they

@@ -261,6 +261,7 @@ Not run here: the ECO stage (the route was copied as ``5_eco.odb``), and
 the sign-off checks other than slack, clocks, ir, electrical, routing and
 grid, so the top's whole verdict (and its levels check) is still R4's.
 R6b to R6d were not signed off. The partitions' new clock trees
-were not in these runs. With new views, the top's clock stage needs the
-partitions' sign-off runs of the same layouts, and stops if they are missing
-or of another GDS.
+were not in these runs. After R6 the views stage writes the mean arrival at
+the port registers into each partition's timing view
+(``port_register_mean``), and the spine reads it there, so the top's clock
+stage no longer needs the partitions' sign-off runs.

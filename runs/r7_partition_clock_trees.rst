@@ -89,3 +89,51 @@ The ECO stage now holds every wire it does not need to change
 partitions: on the conditioner, 40 hold buffers and 14 resized cells routed
 with no violation in 7 min 55 s, setup going from +0.01 to +10.27 ps at SS
 and hold from -0.42 to +7.54 ps at FF. On R7 it ran on both partitions.
+
+Every marker of sign-off's routing check on R7's partitions (37 on the tile,
+196 of 203 on the conditioner) touched a net that the ECO had routed beside
+held wires, and the DRC deck found the same corner-spacing faults
+(``M3.S.6`` 79 times on the conditioner, which stock blocks do not have).
+The router treats held wires as fixed special wiring and does not count its
+spacing to them. Two changes followed for R8:
+
+- The ECO stage runs the router's checker on its result and drops the change
+  when a marker touches a net that it routed.
+- The route stage repairs hold with 15 ps more than the level's margin,
+  since extracted hold had come out 15 to 25 ps under the global-route
+  estimate at FF, so that the routed database needs no ECO for hold.
+
+In R8 the ECO's timing repair then stopped on both partitions with GRT-0703
+(a global route from the database that misses a pin), and the stage now
+drops the change in that case too. Both partitions therefore carry their
+routed databases unchanged. The extra hold repair cost the tile its setup
+margin.
+
+.. list-table:: After routing, flow extraction (ps)
+   :header-rows: 1
+
+   * - Level
+     - R7 route
+     - R7 after the ECO
+     - R8 route (final)
+   * - ``srp_tile`` setup SS / hold FF
+     - +31.1 / -3.6
+     - +30.2 / +7.4
+     - -12.2 / -0.5
+   * - ``srp_cond`` setup SS / hold FF
+     - +16.0 / -4.1
+     - +13.2 / +6.5
+     - +8.4 / +6.7
+
+.. list-table:: Clock at the registers after routing, flow extraction (ps)
+   :header-rows: 1
+
+   * - Level
+     - mean SS / FF
+     - spread SS
+   * - ``srp_tile``
+     - 311.2 / 177.9
+     - 59.5
+   * - ``srp_cond``
+     - 315.2 / 176.2
+     - 99.3
