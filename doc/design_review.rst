@@ -160,8 +160,10 @@ requirements. Each finding below came with the report lines that show it.
      - Each partition's tree is built in five stages from a root at the
        middle of its registers, with the clock gates in a bank beside it
        (specification, "Clock tree and insertion delay").
-     - ``reports/4_cts_clock.txt`` and ``scripts/checks/clock_levels.tcl``
-       on R6 against R4 and R5.
+     - R8: latest register 297.5 ps (tile) and 293.8 ps (conditioner) at SS
+       in the timing views, against 364.5 ps in R4, and the top at 425.9 ps;
+       the top's port register skew 15.3 ps. ``clock_levels.tcl`` in the
+       final checks.
    * - C2
      - The tree builder put ``delaybuf`` chains in front of the ungated
        registers, which the clock stage then trimmed.
@@ -169,7 +171,7 @@ requirements. Each finding below came with the report lines that show it.
      - The ungated registers have a group buffer on the trunk like any
        gate's group, so the groups balance by construction. Only groups with
        few registers get up to three delay buffers. The trim is gone.
-     - ``reports/4_cts_groups.txt`` of R6.
+     - ``reports/4_cts_groups.txt`` of R7 and R8.
    * - C3
      - In the conditioner the ``cf_data_in`` path ran across the partition to
        the ``cf_data_out`` register (-14.2 ps), and late port registers took
@@ -179,36 +181,41 @@ requirements. Each finding below came with the report lines that show it.
        global placement. Leaves of late port registers move to a port tap on
        the trunk. The floorplan check fails a port register more than 10 um
        from its pin, and was seen to fail on the R4 placement (107.5 um).
-     - ``scripts/check_floorplan.tcl`` on R6, and sign-off ``slack`` and
-       ``clocks``.
+     - ``scripts/check_floorplan.tcl`` on R8 (5.7 um at most). Still open
+       in R8: the conditioner's port register skew (66.9 ps) and two tile
+       input paths (-15.0 ps), both in ``signoff/pending``.
    * - C4
      - After repairing one slew buffer and four hold buffers, the ECO stage's
        detailed route rerouted the whole die and ended with 169 or about 790
        violations.
      - serious
      - The ECO stage repairs incrementally and keeps every clean route.
-     - An ECO pass on a routed partition that ends with no router or DRC
-       marker.
+     - On R5's routed conditioner, a pass with no router marker. On R7 the
+       ECO routes left spacing markers that sign-off found, so the stage now
+       checks its result and drops such a change, and on R8 it dropped its
+       repair (GRT-0703). Not closed.
    * - C5
      - One repair buffer drove 106 loads, 0.328 ns of slew against 0.32 at
        FF.
      - serious
      - Every repair keeps a 20% slew and capacitance margin and a fanout
        limit of 24.
-     - Sign-off ``electrical`` of the tile.
+     - Sign-off ``electrical`` of the tile passes in R8.
    * - C6
      - The top's grid dropped 2.49% on ``VSS`` at the power map, against the
        top's 2%.
      - serious
      - The grid at the power map is designed from the IR map.
-     - Sign-off ``ir`` of the top.
+     - Sign-off ``ir`` of the top: 0.79% in R8, 0.27% at the power map in
+       R6a (``runs/r6_top_closure.rst``).
    * - C7
      - ``scan_in[14]`` crossed the die in three repeater stages of 130 ps
        (-20.5 ps in flat ``func``), and flat hold missed by 1.7 ps at
        ``u_input.spare_beat[4]``.
      - serious
      - Repeaters sized for the 420 um run at the top.
-     - ``scripts/checks/flat_timing.tcl``.
+     - ``scripts/checks/flat_timing.tcl``; ``scan_in[14]`` met by 92.9 ps
+       at the top in R6a.
    * - C8
      - The conditioner's mutants were caught 24 of 30.
      - serious
@@ -228,7 +235,8 @@ requirements. Each finding below came with the report lines that show it.
      - minor
      - One sizing attempt of the regions and the band within the die-area
        goal.
-     - ``scripts/check_floorplan.tcl`` on the top.
+     - ``scripts/check_floorplan.tcl`` on the top: 38.5%, open in
+       ``signoff/pending`` with its cause.
    * - C11
      - The conditioner's sign-off folder was emptied before the top's run,
        so the top counted no power for it.
@@ -240,10 +248,11 @@ requirements. Each finding below came with the report lines that show it.
        conditioner's folder alone. The one command that empties it is a
        whole run of the conditioner itself, so a run of it that was started
        and stopped is the likely cause.
-     - ``make signoff``.
+     - ``make signoff``; in R8 the top's run followed the partitions' and
+       read their folders whole.
    * - C12
      - ``make signoff`` had never run as one command.
      - serious
      - Each closure pass ends with one whole ``make signoff`` from a clean
        checkout.
-     - The record of that run in ``runs/``.
+     - Not yet done: R8 was run stage by stage.

@@ -542,6 +542,11 @@ in front of its group buffer for each 30 ps of the gap. The memories take
 their clocks higher on the tree than their interface registers, as described
 under "Budgets", and are held 60 ps ahead of them at FF.
 
+In run R8 the timing views give a partition's latest register 298 ps after
+its clock pin at SS and 185 ps at FF (297.5 and 184.8 ps in the tile, 293.8
+and 174.6 ps in the conditioner), against 364 ps at SS for the tile in R4.
+The generated table ``doc/insertion_delays.inc`` gives every level's figures.
+
 At the top, the spine in the south band carries the clock from the south pin
 to each partition's clock pin and to the top's own regions. The top's
 registers are balanced to the partitions' port registers, with which they

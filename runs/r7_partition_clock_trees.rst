@@ -137,3 +137,59 @@ margin.
    * - ``srp_cond``
      - 315.2 / 176.2
      - 99.3
+
+Sign-off of R8
+--------------
+
+Whole runs of every level on R8's layouts, each recorded in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN srp_tile (not signed off): 26 passed; open: slack
+   SIGNOFF OPEN srp_cond (not signed off): 26 passed; open: clocks
+   SIGNOFF OPEN srp_top (not signed off): 26 passed; open: slack, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R8
+   * - tile setup at SS / hold at FF (ps)
+     - +28.4 / +5.2
+     - -15.0 / -0.5
+   * - conditioner setup at SS / hold at FF (ps)
+     - -14.2 / +3.7
+     - +19.3 / +6.7
+   * - top setup at SS / hold at FF (ps)
+     - -24.6 / +4.4
+     - -165.9 / +20.9
+   * - port register skew at SS, tile / conditioner / top (ps, limit 44.5)
+     - 35.0 / 61.4 / 50.6
+     - 24.7 / 66.9 / 15.3
+   * - slew, tile / top
+     - 0.328 ns on one net / met
+     - met / 0.80 ns on 19 pins
+   * - static drop, tile / conditioner / top
+     - 0.40% / 0.31% / 2.49%
+     - 0.52% / 0.80% / 0.79%
+   * - conditioner mutants, all / control
+     - 24 / 18
+     - 28 / 18
+   * - power with the partitions
+     - 141.0 mW
+     - 137.4 mW
+
+The tile's misses are two input paths of port registers that its tree
+clocks about 50 ps ahead of the reference register, which the route stage's
+extra hold repair then gave four hold buffers each. The conditioner's port
+tap brings its ``cf_data_out`` registers 67 ps ahead of the port registers'
+mean, over the 44.5 ps limit. The top's west-east nets cross the die in the
+5.83 um south band, since the partitions take M1 to M6 and M7 runs
+north-south, and the router lays them on M2 and M3, where one repeater's
+wire took 393 ps. Those are the next work.
+
+Not run: ``make signoff`` as one command. The flows and sign-off runs above
+were run stage by stage on this commit's scripts, and the layouts were built
+in the working build folder, not from a clean checkout.

@@ -145,6 +145,51 @@ macros excluded.
      - 0
      - about 790 after the ECO
      -
+   * - R6a
+     - ``srp_top``
+     - assembled GDS on R4's views, sign-off slack, clocks, ir, electrical, routing, grid
+     - -44.5
+     -
+     - +4.0 (FF)
+     - 0
+     - 0
+     -
+   * - R7
+     - ``srp_tile``
+     - GDS with the five-stage tree, ECO, whole sign-off run
+     - +30.2 (flow)
+     - 0
+     - +7.4 (FF, flow)
+     - 0
+     - 37 routing markers after the ECO
+     -
+   * - R7
+     - ``srp_cond``
+     - GDS with the five-stage tree, ECO, whole sign-off run
+     - +11.7
+     - 0
+     - +6.5 (FF, flow)
+     - 0
+     - 203 routing markers after the ECO
+     -
+   * - R8
+     - ``srp_tile``
+     - GDS, ECO dropped (GRT-0703), whole sign-off run
+     - -15.0
+     - -19.6
+     - -0.5 (FF)
+     - 0
+     - 0
+     - 6,300
+   * - R8
+     - ``srp_cond``
+     - GDS, ECO dropped (GRT-0703), whole sign-off run
+     - +19.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,757
 
 Records
 -------
@@ -161,3 +206,9 @@ Records
 - ``r5_second_pass.rst``: the trim of the ungated registers' delay chain,
   the partitions routed again and the first ECO attempts, which did not
   route clean.
+- ``r6_top_closure.rst``: the top's spine balanced to the partitions' port
+  registers, its scan repeaters, its grid over the power map and its
+  regions, on R4's partition views.
+- ``r7_partition_clock_trees.rst``: the partitions' five-stage clock trees,
+  the port registers held at their pins, the incremental ECO and its spacing
+  markers, and the R8 layouts that the sign-off runs judged.
