@@ -277,6 +277,18 @@ foreach leaf [dict keys $leaves] {
   lappend late_pins {*}$pins
   incr moved
 }
+# A mid buffer whose leaves have all moved to the port tap drives nothing
+# and goes. In R8 four of the conditioner's were left, unloaded.
+foreach inst [$block getInsts] {
+  if {![string match clock_*_mid_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {![llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
 estimate_parasitics -placement
 for {set index 0} {$moved && $index < 6} {incr index} {
   if {[mean_arrival $late_pins slow] > $reference - $port_lead - $delay_step + 5} {
