@@ -181,6 +181,36 @@ Whole runs of every level on R8's layouts, each recorded in
      - 141.0 mW
      - 137.4 mW
 
+The project's own checks on R8 (``make final-checks``): four-state reset,
+scan shift of every chain at every level, SRAM paths (worst 164.6 ps, out of
+the tile's delay table), SLVT share (15.9% at most), IR summed over the
+levels (1.59%) and the partitions' floorplan checks pass. The top's
+floorplan check fails on its 38.5% start. Flat timing and the clock levels
+stop on four mid buffers of the conditioner's tree that drive nothing (all
+their leaves had moved to the port tap), whose outputs carry no parasitics.
+The flow removes such buffers since. Both scripts were then run on a scratch
+copy that sets those four drivers aside, for the figures only:
+
+.. code-block:: text
+
+   func   slow  setup     -165.9 ps  FAIL at u_report.queue_entry[1][41]$_DFFE_PP_/D
+   func   fast  hold        -0.5 ps  FAIL at u_tile0/row_data[75]$_DFF_P_/SI
+   shift  fast  hold        15.7 ps  met at u_cond/u_ram_b0e.g_ram.u_macro/wd_in[33]
+   skew between levels at slow: 53.6 ps, from top to u_cond
+
+.. list-table:: Clock at the registers of each level, flat (``clock_levels.tcl``)
+   :header-rows: 1
+
+   * - Corner
+     - R4 level means
+     - R8 level means
+   * - SS
+     - 527 to 608 ps, 80 ps apart
+     - 445.6 to 499.2 ps, 53.6 ps apart
+   * - FF
+     - 251 to 289 ps
+     - 223.9 to 244.9 ps, 21.0 ps apart
+
 The tile's misses are two input paths of port registers that its tree
 clocks about 50 ps ahead of the reference register, which the route stage's
 extra hold repair then gave four hold buffers each. The conditioner's port

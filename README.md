@@ -11,59 +11,70 @@ steering tile partition, nine SRAMs, memory BIST and scan.
 
 ![Top level after routing, with its partitions](runs/pictures/srp_top_final.png)
 
-The design is **not signed off**. Every level is built from its RTL to GDS,
-the top with its partitions' GDS merged, and every level has had a whole
-sign-off run (R4). The tile ends SIGNOFF OPEN on one slew limit, and the
-conditioner SIGNOFF OPEN on 14 ps of setup, its port register skew and its
-mutant score. The top misses 25 ps of setup, its port register skew and its
-share of the IR drop, and its partitions have not passed. Flat timing across the levels
-misses by 20.5 ps of setup and 1.7 ps of hold. These misses, and those of the
-project's own checks, stand in `signoff/pending`.
+The design is **not signed off**. Every level is built from its RTL to GDS
+by the committed flow, the top with its partitions' GDS merged, and every
+level has had a whole sign-off run (R8, `runs/r7_partition_clock_trees.rst`).
+The conditioner ends SIGNOFF OPEN on its port register skew. The tile misses
+15 ps of setup and 0.5 ps of hold on a few port paths. The top misses setup
+on long west-east nets, and its partitions have not passed. Each miss stands
+in `signoff/pending` with its figure and cause. `make signoff` has not yet
+run as one command from a clean checkout. Its steps were run one at a time
+on this commit's flow.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, sign-off of each level | 889 ps, no negative slack in any mode | tile +28.4 ps, conditioner -14.2 ps, top -24.6 ps | R4 |
-| Hold at FF, sign-off of each level | no violation | tile +5.2 ps, conditioner +3.7 ps, top +4.4 ps | R4 |
-| Flat timing across the levels | no violation, every mode, SS and FF | setup -20.5 ps (a scan input path in `func`), hold -1.7 ps; `shift` met | R4, `scripts/checks/flat_timing.tcl` |
-| Port register skew | within 44.5 ps of the mean (5%) | tile 35.0 ps, conditioner 61.4 ps, top 50.6 ps | R4 |
+| Clock at SS, sign-off of each level | 889 ps, no negative slack in any mode | tile -15.0 ps (2 endpoints), conditioner +19.3 ps, top -165.9 ps (121 endpoints, west-east nets in the south band) | R8 |
+| Hold at FF, sign-off of each level | no violation | tile -0.5 ps (2 endpoints), conditioner +6.7 ps, top +20.9 ps | R8 |
+| Flat timing across the levels | no violation, every mode, SS and FF | cannot run on R8 (four unloaded clock buffers in the conditioner, removed from the flow since). With them set aside: setup -165.9 ps (the top's west-east nets), hold -0.5 ps (the tile's own); `shift` met | R8, `scripts/checks/flat_timing.tcl` |
+| Port register skew | within 44.5 ps of the mean (5%) | tile 24.7 ps, conditioner 66.9 ps, top 15.3 ps | R8 |
+| Clock insertion at SS (timing views, latest register) | about 300 ps a partition (specification, Clocking) | tile 297.5 ps, conditioner 293.8 ps, top 425.9 ps (R4: 364.5 ps in the tile) | R8, `doc/insertion_delays.inc` |
 | Window throughput | at most 56,250 cycles a window | 16,384 | testbench `test=workload` |
 | Latency, last sample to report | at most 16,480 cycles, same for every window | 16,463, spread 0 | testbench, all runs |
 | March C- on all nine macros | at most 12,000 cycles, pass/fail per macro | 2,826 cycles, each planted fault reported at its macro | testbench `test=bist`, `test=bist_fault` |
-| Scan | at most 16 chains, none over 3,000 flops | 16 chains (27,382 flops), longest 1,933; every chain shifts in simulation | R4, `scripts/checks/scan_shift.py` |
-| SLVT share | at most 28% of cells | tile 18.1%, conditioner 13.2%, top 16.5% (final) | R4 |
-| Outline | 5:2, long side west to east | 446.58 x 178.47 um, 2.502:1 | R4 |
-| Starting utilization | 52% | tile 52.1%, conditioner 52.2%, top regions 23.5% (open) | R4 |
-| Channels between partitions | at most 12 um | 6.25 to 6.34 um | R4 |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | as specified; no router or DRC marker at any level | R4 |
-| SRAM path setup slack with BIST | at least 50 ps | tile 225 ps, conditioner 301 ps, power map 390 ps (final, SS) | R4, `scripts/checks/sram_paths.tcl` |
-| Static IR drop | at most 3% a rail, 2% top and 1% partition | top 2.49% (over its 2%), tile 0.40%, conditioner 0.31%; 2.89% summed | R4, `scripts/checks/ir_sum.py` |
-| Power on the workload | | 141.0 mW with the partitions | R4 |
-| Cells | about 126,000 as placed | 175,860 synthesized, 199,153 placed (open: the tile is 55% over its estimate) | R4 |
+| Scan | at most 16 chains, none over 3,000 flops | 16 chains (27,382 flops), longest 1,933; every chain of every level shifts in simulation | R8, `scripts/checks/scan_shift.py` |
+| SLVT share | at most 28% of cells | tile 15.9%, conditioner 13.4%, top 15.9%, 15.6% in all | R8, `scripts/checks/floorplan_figures.tcl` |
+| Outline | 5:2, long side west to east; die at most 79,702 um2 | 435.888 x 175.50 um, 2.484:1, 76,498 um2 | R8 |
+| Starting utilization | 52% | tile 52.1%, conditioner 52.2%, top regions 38.5% (open) | R8, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um | about 6.3 um | R8 |
+| Routing layers, DRC | partitions M1-M6, top M1-M7, M8-M9 power; no class of error beyond a stock block's | as specified; sign-off routing and DRC pass at every level | R8 |
+| SRAM path setup slack with BIST | at least 50 ps | tile 164.6 ps, conditioner 251.0 ps, power map 374.3 ps (worst of in and out, SS) | R8, `scripts/checks/sram_paths.tcl` |
+| Static IR drop | at most 3% a rail, 2% top and 1% partition | top 0.79%, tile 0.52%, conditioner 0.80%; worst 1.59% summed (conditioner under the top) | R8, `scripts/checks/ir_sum.py` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 and 16, conditioner 28 and 18, top 29 and 19 | R8 |
+| Power on the workload | | 137.4 mW with the partitions | R8 |
+| Cells | planned as the frozen synthesis, 175,860 | 169,107 placed at all levels | R8 |
 
 Runs are recorded in `runs/runs.rst`, each with its record.
 
+## Size
+
+The planned size is the frozen synthesis: 37,316 cells a tile, 20,994 for
+the conditioner and 5,602 of the top's own, 175,860 in all with the four
+tiles, against the requirements' estimate of about 126,000 as placed. The
+difference is in the tile. `LANES` is 4, the only value that the locked
+latency of 16,480 cycles allows, and at that rate a tile needs its four lanes
+of 32 real 8x8 multiplies, eight phasor generators and ring of 64
+accumulators. The split by unit is in `doc/spec.rst` (Floorplan, Planned
+size), from `scripts/unit_cells.tcl`.
+
 ## RTL freeze
 
-The RTL is frozen from this pass on. An RTL change now needs a reason from a
-report, a review finding or a failing test. The areas are those of the
-synthesized netlists (standard cells at SS, from `reports/synth_stat.txt`),
-and each partition's core starts at 52% of cells and macros, from which the
-die follows bottom up (`doc/spec.rst`, Floorplan).
+The RTL is frozen. An RTL change needs a reason from a report, a review
+finding or a failing test. The areas are those of the synthesized netlists
+(standard cells at SS, from `reports/synth_stat.txt`), and each partition's
+core starts at 52% of cells and macros.
 
 | Level | Synthesized cells | Standard cells (um2) | Macros | Macro area (um2) | Core at the start | Die (um) |
 |---|---|---|---|---|---|---|
 | `srp_tile` | 37,316 | 5,099.9 | one `fakeram_256x128` (delay table) | 1,404.5 | 75.60 x 165.24 um, 52.1% | 77.76 x 167.40 |
 | `srp_cond` | 20,994 | 2,930.2 | four `fakeram_256x64` (spectrum banks) | 2,809.0 | 66.47 x 165.24 um, 52.2% | 68.63 x 167.40 |
-| `srp_top`, own logic | 5,602 | 730.5 | one `fakeram7_256x32` (power map) | 351.1 | west region 8 um and east region 19 um wide, south band 8.7 um tall | 446.58 x 178.47, 2.502:1 |
-| whole block | 175,860 | 24,060.2 | nine | 8,778.0 | | 446.58 x 178.47 |
+| `srp_top`, own logic | 5,602 | 730.5 | one `fakeram7_256x32` (power map) | 351.1 | west region 4 um and east region 12.36 um wide, south band 5.83 um tall, 38.5% | 435.888 x 175.50, 2.484:1 |
+| whole block | 175,860 | 24,060.2 | nine | 8,778.0 | | 435.888 x 175.50 (76,498 um2) |
 
-The die holds the conditioner and the four tiles in a row over the south
-band, with 6 um channels and the top's west and east regions at the ends. The
-top's own regions start at 23.5%, not 52%, because the east region must hold
-the power map with its 10 um halo over the partitions' full height
-(`signoff/pending`).
+The top's own regions start at 38.5%, not 52%, because the east region must
+be as wide as the power map and the rest of its halo over the partitions'
+full height (`signoff/pending`).
 
 ## Building and testing
 
@@ -84,14 +95,19 @@ checks.
 
 Other targets:
 
-    make signoff                       every level to GDS, a whole sign-off run of each, and the own checks
-    make layouts                       every level to GDS, with the partitions' abstracts and timing views
+    make signoff                       every level to GDS, a whole sign-off run of each, the own checks and the hand-off
+    make layouts                       every level to GDS, with every level's abstract and timing views
+    make handoff                       the hand-off views in build/handoff, checked against what flat timing read
+    make pin-order RUN=R8              the pin order document from the final layouts
+    make unit-cells                    cells and area of each level by unit
     make final-checks                  the project's own checks on the final layouts
     make place LEVEL=srp_cond          flow of one level up to placement
     make picture LEVEL=srp_top STAGE=6_final   layout picture of a level
     make cases                         regenerate the test cases from the model
 
-`make signoff` runs every step even after a failure and fails if any failed;
+`make signoff` builds the two partitions side by side and starts the top's
+sign-off run only after the partitions' runs have ended. It runs every step
+even after a failure and fails if any failed;
 a sign-off run whose misses all stand in `signoff/pending` ends SIGNOFF OPEN
 and counts as passed there. `build/` holds every result and is never
 committed. The flow redoes a stage only when the content of its inputs
