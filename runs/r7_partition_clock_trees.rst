@@ -141,6 +141,9 @@ margin.
 Sign-off of R8
 --------------
 
+R8's layouts come from the flow of commit 3579734, built stage by stage in
+the working build folder.
+
 Whole runs of every level on R8's layouts, each recorded in
 ``runs/signoff.csv``:
 

@@ -18,8 +18,9 @@ The conditioner ends SIGNOFF OPEN on its port register skew. The tile misses
 15 ps of setup and 0.5 ps of hold on a few port paths. The top misses setup
 on long west-east nets, and its partitions have not passed. Each miss stands
 in `signoff/pending` with its figure and cause. `make signoff` has not yet
-run as one command from a clean checkout. Its steps were run one at a time
-on this commit's flow.
+run as one command from a clean checkout. R8's steps were run one at a time
+on the flow of commit 3579734. Since then the clock tree script also removes
+mid buffers left without loads, which stopped flat timing on R8.
 
 ## Targets
 
