@@ -542,6 +542,56 @@ in front of its group buffer for each 30 ps of the gap. The memories take
 their clocks higher on the tree than their interface registers, as described
 under "Budgets", and are held 60 ps ahead of them at FF.
 
+The port registers get branches of their own. Port budgets count from the
+mean arrival at all registers, and sign-off times each corner in a session
+of its own. An input path then meets hold at FF without buffers only when
+its register is clocked about 20 ps before that corner's mean, while the port
+skew limit holds every port register within 44.5 ps of the mean. The
+branches of the tree do not keep one ratio between SS and FF, because a
+clock gate's delay falls more from SS to FF than a buffer's and a wire's
+delay not at all. In R8 the tile's port registers, balanced at SS, came
+15 ps after the mean at FF, and each input took four hold buffers that
+missed setup at SS. Every leaf that clocks a port register is therefore
+moved to a port tap of its edge, a ``BUFx24`` at the middle of those leaves
+that the root drives. Each tap takes ``BUFx4`` delay buffers until its
+registers lie no more than 25 ps before the mean at FF and 42 ps at SS, and
+the last one is sized for a finer step. Leaves behind a clock gate stay in
+their groups, since the tap would bypass the gate.
+
+.. list-table:: Port taps after the tree in run R9 (placement parasitics, ps from the mean)
+   :header-rows: 1
+
+   * - Level
+     - Tap
+     - Registers
+     - Delay buffers
+     - SS
+     - FF
+   * - ``srp_tile``
+     - west
+     - 153
+     - 3
+     - -37.3
+     - -25.0
+   * - ``srp_tile``
+     - east
+     - 51
+     - 3
+     - -34.2
+     - -24.7
+   * - ``srp_cond``
+     - west
+     - 103
+     - 1
+     - -39.0
+     - -19.9
+   * - ``srp_cond``
+     - east
+     - 42
+     - 2
+     - -28.4
+     - -15.8
+
 In run R8 the timing views give a partition's latest register 298 ps after
 its clock pin at SS and 185 ps at FF (297.5 and 184.8 ps in the tile, 293.8
 and 174.6 ps in the conditioner), against 364 ps at SS for the tile in R4.

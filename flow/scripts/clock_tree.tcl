@@ -235,49 +235,69 @@ puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner
   [llength $groups] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $added]
 
 # Port registers
-# The port budgets count from the mean arrival at all registers, and the
-# port registers stand at the partition's edges, on the farthest leaves of
-# their groups. Late by 40 ps at SS, the conditioner's took seven hold buffers
-# on each input, and then missed setup. A leaf whose port registers are late
-# by more than the tolerance at the slow corner moves to a port tap, a buffer
-# on the trunk beside the root, and the tap takes delay buffers while one
-# more still leaves them port_lead or more before the mean. The
-# lead is there because the tap's long wires weigh more at FF, where hold
-# binds: 15 ps at SS still left the conditioner's inputs six hold buffers
-# each. The input paths have setup to spare, and an output launched early
-# still meets its hold. A leaf that comes early by
-# more than the tolerance gets a delay buffer.
+# Sign-off times each corner alone, and the port budgets count from that
+# corner's mean arrival at all registers. An input meets hold at FF without
+# buffers only when its register is clocked some 20 ps before the mean, and
+# the port skew limit keeps it within 44.5 ps of the mean at SS. The tree's
+# branches do not keep one ratio between the corners: in R8 the tile's port
+# registers, balanced at SS, came 15 ps after the mean at FF, and four hold
+# buffers on each input then missed setup by 15 ps. Every leaf that clocks a
+# port register therefore moves to a port tap of its edge, a strong buffer
+# at the middle of those leaves that the trunk feeds. Each tap takes delay
+# buffers while its registers lie more than port_lead before the mean at FF
+# or more than port_window before it at SS, and the last one is sized for a
+# finer step. One tap for both edges spread the conditioner's port registers
+# over 35 ps (R8). A leaf behind a clock gate stays, since the tap would
+# bypass the gate.
 source flow/scripts/port_registers.tcl
-set port_tolerance 10
-set port_lead 30
+set port_lead 25
+set port_fast_step 25
+set port_window 42
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set all_registers [concat {*}[lmap group $groups {lindex $group 1}]]
-set leaves {}
+
+proc ungated_leaf {leaf} {
+  set mid [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+  set group_buffer [[[[$mid findITerm A] getNet] getFirstOutput] getInst]
+  return [string match clock_ungated_* [$group_buffer getName]]
+}
+
+set sides [dict create]
+set gated_leaves 0
 foreach pair [port_register_pairs $block] {
   set clock_pin [[lindex $pair 0] findITerm CLK]
   set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  dict lappend leaves [$leaf getName] [string map {[ \[ ] \]} [[lindex $pair 0] getName]]/CLK
-}
-set reference [mean_arrival $all_registers slow]
-set late_pins {}
-set moved 0
-foreach leaf [dict keys $leaves] {
-  set pins [dict get $leaves $leaf]
-  if {[mean_arrival $pins slow] - $reference <= $port_tolerance} {
+  if {![ungated_leaf $leaf]} {
+    incr gated_leaves
     continue
   }
-  if {!$moved} {
-    set port_tap [clock_buffer $group_cell clock_port_tap $bank_x $bank_y]
-    [$port_tap findITerm A] connect $trunk
-    set port_net [clock_net clock_port_tap_out]
-    [$port_tap findITerm Y] connect $port_net
-  }
-  set input [[$block findInst $leaf] findITerm A]
-  $input disconnect
-  $input connect $port_net
-  lappend late_pins {*}$pins
-  incr moved
+  set side [expr {[lindex $pair 1] < $bank_x ? "west" : "east"}]
+  dict set sides $side leaves [$leaf getName] 1
 }
-# A mid buffer whose leaves have all moved to the port tap drives nothing
+set port_taps {}
+dict for {side properties} $sides {
+  set leaf_names [dict keys [dict get $properties leaves]]
+  set points [lmap name $leaf_names {list $name {*}[iterm_xy [[$block findInst $name] findITerm A]]}]
+  lassign [centroid $points] x y
+  set tap [clock_buffer $group_cell clock_port_tap_$side $x $y]
+  [$tap findITerm A] connect $trunk
+  set tap_net [clock_net clock_port_tap_${side}_out]
+  [$tap findITerm Y] connect $tap_net
+  set pins {}
+  foreach name $leaf_names {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $tap_net
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/CLK
+      }
+    }
+  }
+  lappend port_taps [list $side $tap $x $y $pins]
+}
+
+# A mid buffer whose leaves have all moved to a port tap drives nothing
 # and goes. In R8 four of the conditioner's were left, unloaded.
 foreach inst [$block getInsts] {
   if {![string match clock_*_mid_* [$inst getName]]} {
@@ -289,32 +309,55 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output
   }
 }
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
-for {set index 0} {$moved && $index < 6} {incr index} {
-  if {[mean_arrival $late_pins slow] > $reference - $port_lead - $delay_step + 5} {
-    break
-  }
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_port_tap/A] \
-    -location [list [expr {$bank_x / $units}] [expr {$bank_y / $units}]] \
-    -buffer_name clock_port_tap_delay_$index -net_name clock_port_tap_delayed_$index
-  estimate_parasitics -placement
+
+proc port_offset {pins corner_name} {
+  global all_registers
+  return [expr {[mean_arrival $pins $corner_name] - [mean_arrival $all_registers $corner_name]}]
 }
-set delayed 0
-dict for {leaf pins} $leaves {
-  if {$reference - [mean_arrival $pins slow] <= $port_lead + $port_tolerance} {
-    continue
+
+foreach port_tap $port_taps {
+  lassign $port_tap side tap x y pins
+  set delays {}
+  for {set index 0} {$index < 6} {incr index} {
+    if {[port_offset $pins fast] > -$port_lead - $port_fast_step / 2
+        && [port_offset $pins slow] >= -$port_window} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tap getName]/A] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name clock_port_tap_${side}_delay_$index -net_name clock_port_tap_${side}_delayed_$index
+    lappend delays [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
   }
-  lassign [iterm_xy [[$block findInst $leaf] findITerm A]] x y
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $leaf/A] \
-    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-    -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
-  incr delayed
+
+  # Trim
+  # The last delay buffer takes the size that brings the registers nearest
+  # port_lead before the mean at FF, while they stay within port_window of
+  # it at SS.
+  if {[llength $delays]} {
+    set last [[lindex $delays end] getName]
+    set best ""
+    foreach cell $trim_cells {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set fast_offset [port_offset $pins fast]
+      set cost [expr {abs($fast_offset + $port_lead)}]
+      if {[port_offset $pins slow] < -$port_window} {
+        set cost [expr {$cost + 1000}]
+      }
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $cell $cost]
+      }
+    }
+    replace_cell $last [lindex $best 0]
+  }
+  estimate_parasitics -placement
+  puts [format "port tap %s: %d registers, %d delay buffers, %.1f ps from the mean at SS and %.1f ps at FF" \
+    $side [llength $pins] [llength $delays] [port_offset $pins slow] [port_offset $pins fast]]
 }
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
-set late 0.0
-dict for {leaf pins} $leaves {
-  set late [expr {max($late, [mean_arrival $pins slow] - $reference)}]
-}
-puts [format "port registers: %d leaves, %d on the port tap, %d delayed, latest leaf %.1f ps after the mean" \
-  [dict size $leaves] $moved $delayed $late]
+puts [format "port registers: %d taps, %d port registers behind clock gates left in their groups" \
+  [llength $port_taps] $gated_leaves]
