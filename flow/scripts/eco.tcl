@@ -16,6 +16,7 @@ source flow/scripts/clock.tcl
 foreach corner_name $corners {
   read_spef -corner $corner_name $build/5_route.spef
 }
+read_constraints_again $build/5_route.spef
 report_corner_slack $reports/5_eco_before.txt
 
 # Margins
@@ -423,6 +424,7 @@ if {$repair_needed} {
   foreach corner_name $corners {
     read_spef -corner $corner_name $build/5_eco.spef
   }
+  read_constraints_again $build/5_eco.spef
 } else {
   puts "ECO: nothing to fix"
   write_db $build/5_eco.odb

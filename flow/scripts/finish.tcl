@@ -134,6 +134,7 @@ write_spef $build/6_final.spef
 foreach corner_name $corners {
   read_spef -corner $corner_name $build/6_final.spef
 }
+read_constraints_again $build/6_final.spef
 report_corner_slack $reports/6_final_timing.txt
 report_register_clocks $reports/6_final_clock.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \

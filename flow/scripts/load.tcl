@@ -68,6 +68,25 @@ proc read_constraints {} {
   set_max_fanout $::max_fanout [current_design]
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. A stage therefore reads the SDC again
+# once its parasitics are in, and then the parasitics again, because the
+# SDC's port loads are timed wrongly until they are. Read before any
+# parasitics, the SDC took one of the tile's port registers, 37 ps early at
+# SS, for the reference, and the route stage's repair then missed 31 ps on an
+# output (R9).
+proc read_constraints_again {spef} {
+  global corners
+  read_constraints
+  if {$spef eq ""} {
+    estimate_parasitics -global_routing
+    return
+  }
+  foreach corner_name $corners {
+    read_spef -corner $corner_name $spef
+  }
+}
+
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl

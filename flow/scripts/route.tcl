@@ -15,8 +15,9 @@ source flow/scripts/clock.tcl
 set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
 set_global_routing_layer_adjustment M2-$routing_top_layer $route_adjustment
 level_hook route
-global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+global_route {*}$global_route_args -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_again ""
 report_corner_slack $reports/5_route_global.txt
 
 # Repair on global-route parasitics
@@ -80,6 +81,7 @@ write_spef $build/5_route.spef
 foreach corner_name $corners {
   read_spef -corner $corner_name $build/5_route.spef
 }
+read_constraints_again $build/5_route.spef
 report_corner_slack $reports/5_route_timing.txt
 report_register_clocks $reports/5_route_clock.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
