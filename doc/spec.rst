@@ -837,14 +837,18 @@ edge, on M4) facing the logic that uses them, with a 10 um halo on the pin
 side. The tile's delay table stands in the north-east corner, so the phasor
 generators pack against its read-data pins. The conditioner's four macros
 stand two and two in the north-east, both columns facing west with a 14 um
-channel between them for the halo and the collars. The power map stands at
-the east edge of the top's east region. Partition pins are in fixed slots for
+channel between them for the halo and the collars. The power map stands in
+the north-east corner of the top's east region. The peak search, the divider
+and the report formatter then fill the region below it, next to tile 3's
+power return pins at the foot of its east edge and to the report pins. With
+the power map on the band (R8), its halo faced those pins, and the peak search
+was placed in the band under tile 3, some 250 um of wire from the report
+formatter. Partition pins are in fixed slots for
 every chain field, the same on the west and east edges, so each ``_in`` pin
 faces its neighbour's ``_out`` pin straight across the channel. The
 partitions' scan pins stand at the foot of their west and east edges, just
 above the south band, and the top's ``scan_in`` and ``scan_out`` ports take
-the lowest slots of the west and east edges (on the east edge, the lowest
-above the power map and its halo). Each scan net then runs along the band,
+the lowest slots of the west and east edges. Each scan net then runs along the band,
 whose rows hold its repeaters, since no cell of the top can stand over a
 partition or in a channel.
 

@@ -66,30 +66,36 @@ proc place_level_macros {block} {
   }
   keep_clear $block $previous $y [expr {$previous + round($channel * $units)}] [expr {$y + $height}]
 
-  # The power map stands at the east edge, on the band, facing west.
+  # The power map stands in the north-east corner, facing west. Tile 3's
+  # power return pins sit at the foot of its east edge, and with the power
+  # map on the band there (R8) its halo kept the peak search off them: the
+  # peak went into the band under tile 3, the report formatter above the
+  # halo, and the 250 um of wire between them missed setup by 166 ps. The
+  # region below the power map now holds the peak search, the divider and
+  # the report formatter beside those pins and the report pins.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] ne "fakeram7_256x32"} {
       continue
     }
     place_macro -macro_name [$inst getName] -orientation R0 -exact -location \
-      [list [expr {double([$core xMax] - [$master getWidth]) / $units}] [expr {double($y) / $units}]]
+      [list [expr {double([$core xMax] - [$master getWidth]) / $units}] \
+        [expr {double([$core yMax] - [$master getHeight]) / $units}]]
     keep_pin_side_clear $block $inst
   }
 }
 
 # Samples and configuration enter west beside the conditioner's pins, and
-# reports leave east above the power map. The partitions' scan pins sit at
-# the foot of their edges, just above the south band, so the scan ports
-# take the lowest slots of their edges: each scan net then runs along the
-# band, where its repeaters find rows, rather than across the partitions,
-# where none stand. On the east edge the lowest slots clear the power map and
-# its halo.
+# reports leave east below the power map and its halo. The partitions' scan
+# pins sit at the foot of their edges, just above the south band, so the
+# scan ports take the lowest slots of their edges: each scan net then runs
+# along the band, where its repeaters find rows, rather than across the
+# partitions, where none stand.
 proc place_level_pins {block} {
   place_spread_pins $block west {scan_in} 11 24
   place_spread_pins $block west {in_valid in_ready in_config in_data in_channel in_bin in_window} 26 100
-  place_spread_pins $block east {scan_out} 62 76
-  place_spread_pins $block east {out_valid out_ready out_data} 78 158
+  place_spread_pins $block east {scan_out} 11 24
+  place_spread_pins $block east {out_valid out_ready out_data} 26 126
   place_south_pins $block clk {rst_n test_mode scan_en bist_mode} 21
   check_pins_placed $block
 }
@@ -245,6 +251,11 @@ set routing_top_layer M7
 # resistance of M6.
 set clock_layers M5-M7
 set route_adjustment 0.25
+# The global router's layer assignment by resistance takes the long nets of
+# the top to M4 to M7. Without it the router laid a 254 um net on M2 and M3
+# (46 and 36 ohm/um) with 411 ps of wire (R6a), and on R8's tree the worst
+# setup at global route was -227 ps, against -52 ps with it.
+lappend global_route_args -resistance_aware
 # The top's paths across the die to the partitions' scan ports missed by up
 # to 280 ps after the tree while the scan ports stood mid-edge. Detailed
 # routing starts at up to 300 ps of miss, so that the first pass reaches a

@@ -168,7 +168,7 @@ proc tap_arrival {properties corner_name} {
 detailed_placement -max_displacement $max_displacement
 set_routing_layers -signal M2-$routing_top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$routing_top_layer $route_adjustment
-global_route
+global_route {*}$global_route_args
 estimate_parasitics -global_routing
 
 # The target is the latest tap before any delay is added. Each round then

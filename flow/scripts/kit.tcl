@@ -63,3 +63,6 @@ set scan_flop SDFHx1_ASAP7_75t_R
 # limit at every stage.
 set repair_margin 20
 set max_fanout 24
+
+# Global routing options of the level, which a level may extend
+set global_route_args {}
