@@ -243,10 +243,12 @@ puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner
 # registers, balanced at SS, came 15 ps after the mean at FF, and four hold
 # buffers on each input then missed setup by 15 ps. Every leaf that clocks a
 # port register therefore moves to a port tap of its edge, a strong buffer
-# at the middle of those leaves that the trunk feeds. Each tap takes delay
-# buffers while its registers lie more than port_lead before the mean at FF
-# or more than port_window before it at SS, and the last one is sized for a
-# finer step. One tap for both edges spread the conditioner's port registers
+# beside the root. Taps at the middle of their leaves drew the trunk out to
+# both edges, and after extraction the conditioner's registers then spread
+# 21 ps further at FF than in R8, where hold missed by 18 ps (R9 trial).
+# Each tap takes delay buffers while its registers lie more than port_lead
+# before the mean at FF or more than port_window before it at SS, and the
+# last one is sized for a finer step. One tap for both edges spread the conditioner's port registers
 # over 35 ps (R8). A leaf behind a clock gate stays, since the tap would
 # bypass the gate.
 source flow/scripts/port_registers.tcl
@@ -277,8 +279,8 @@ foreach pair [port_register_pairs $block] {
 set port_taps {}
 dict for {side properties} $sides {
   set leaf_names [dict keys [dict get $properties leaves]]
-  set points [lmap name $leaf_names {list $name {*}[iterm_xy [[$block findInst $name] findITerm A]]}]
-  lassign [centroid $points] x y
+  set x $bank_x
+  set y $bank_y
   set tap [clock_buffer $group_cell clock_port_tap_$side $x $y]
   [$tap findITerm A] connect $trunk
   set tap_net [clock_net clock_port_tap_${side}_out]

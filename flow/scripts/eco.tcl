@@ -274,13 +274,13 @@ if {$repair_needed} {
           }
           set via_box [$via getBBox]
           lappend shapes [list $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
-          set level [[$via getBottomLayer] getRoutingLevel]
+          set routing_level [[$via getBottomLayer] getRoutingLevel]
         } else {
           set layer [$shape getTechLayer]
           lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          set level [$layer getRoutingLevel]
+          set routing_level [$layer getRoutingLevel]
         }
-        if {$near || $level > 3 || ![dict size $areas]} {
+        if {$near || $routing_level > 3 || ![dict size $areas]} {
           continue
         }
         set x1 [$shape xMin]
