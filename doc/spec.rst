@@ -552,11 +552,16 @@ clock gate's delay falls more from SS to FF than a buffer's and a wire's
 delay not at all. In R8 the tile's port registers, balanced at SS, came
 15 ps after the mean at FF, and each input took four hold buffers that
 missed setup at SS. Every leaf that clocks a port register is therefore
-moved to a port tap of its edge, a ``BUFx24`` at the middle of those leaves
-that the root drives. Each tap takes ``BUFx4`` delay buffers until its
-registers lie no more than 25 ps before the mean at FF and 42 ps at SS, and
-the last one is sized for a finer step. Leaves behind a clock gate stay in
-their groups, since the tap would bypass the gate.
+moved to a port tap of its edge, a ``BUFx24`` beside the root. Each tap takes
+``BUFx4`` delay buffers while its registers come more than 37 ps before the
+mean at FF or more than 42 ps before it at SS, and the last one is then sized
+to bring them nearest 25 ps before the mean at FF without passing 42 ps at
+SS. Leaves behind a clock gate stay in their groups, since the tap would
+bypass the gate. In the conditioner the 42 ps at SS binds first, so its port
+registers come only 6 to 12 ps before the mean at FF, and its inputs take a
+hold buffer or two, which their setup slack pays for. A trial with each tap
+at the middle of its leaves drew the trunk out to both edges, and the
+conditioner's registers then spread 21 ps further at FF after extraction.
 
 .. list-table:: Port taps after the tree in run R9 (placement parasitics, ps from the mean)
    :header-rows: 1
@@ -570,27 +575,27 @@ their groups, since the tap would bypass the gate.
    * - ``srp_tile``
      - west
      - 153
-     - 3
-     - -37.3
-     - -25.0
+     - 2
+     - -41.6
+     - -19.1
    * - ``srp_tile``
      - east
      - 51
      - 3
-     - -34.2
-     - -24.7
+     - -36.9
+     - -22.1
    * - ``srp_cond``
      - west
      - 103
      - 1
-     - -39.0
-     - -19.9
+     - -33.9
+     - -5.9
    * - ``srp_cond``
      - east
      - 42
-     - 2
-     - -28.4
-     - -15.8
+     - 1
+     - -38.1
+     - -11.5
 
 In run R8 the timing views give a partition's latest register 298 ps after
 its clock pin at SS and 185 ps at FF (297.5 and 184.8 ps in the tile, 293.8
