@@ -554,12 +554,15 @@ delay not at all. In R8 the tile's port registers, balanced at SS, came
 missed setup at SS. Every leaf that clocks a port register is therefore
 moved to a port tap of its edge, a ``BUFx24`` beside the root. Each tap takes
 ``BUFx4`` delay buffers while its registers come more than 37 ps before the
-mean at FF or more than 42 ps before it at SS, and the last one is then sized
-to bring them nearest 25 ps before the mean at FF without passing 42 ps at
-SS. Leaves behind a clock gate stay in their groups, since the tap would
-bypass the gate. In the conditioner the 42 ps at SS binds first, so its port
-registers come only 6 to 12 ps before the mean at FF, and its inputs take a
-hold buffer or two, which their setup slack pays for. A trial with each tap
+mean at FF or more than 35 ps before it at SS, and the last one is then sized
+to bring them nearest 25 ps before the mean at FF without passing 35 ps at
+SS. The 35 ps leave 9 ps of the skew limit for the difference between the
+tree's estimate and sign-off, which found the conditioner's east port
+registers 49.4 ps before the mean at SS where the estimate gave 38.1 ps
+(R9). Leaves behind a clock gate stay in their groups, since the tap would
+bypass the gate. In the conditioner the limit at SS binds first, so its
+port registers come only a few ps before the mean at FF, and its inputs
+take hold buffers that the ECO pays for at SS with faster cells. A trial with each tap
 at the middle of its leaves drew the trunk out to both edges, and the
 conditioner's registers then spread 21 ps further at FF after extraction.
 

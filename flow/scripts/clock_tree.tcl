@@ -254,7 +254,10 @@ puts [format "clock groups: %d, mean arrivals %.1f to %.1f ps at the slow corner
 source flow/scripts/port_registers.tcl
 set port_lead 25
 set port_fast_step 25
-set port_window 42
+# The window is 9 ps inside the 44.5 ps of the skew limit, since sign-off
+# found the conditioner's east port registers 49.4 ps before the mean at SS
+# where the tree's estimate gave 38.1 ps (R9).
+set port_window 35
 set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set all_registers [concat {*}[lmap group $groups {lindex $group 1}]]
 

@@ -110,10 +110,13 @@ if {$repair_needed} {
     puts "ECO: $electrical_violations slew and capacitance violations"
     repair_design
   }
-  # Timing repair stopped on R8's conditioner when a global route from the
-  # database missed a pin (GRT-0703).
+  # Timing repair stopped when it took a hold buffer off an input path
+  # (GRT-0703 on both R8 partitions and on R9's conditioner): the merged
+  # net's global route from the database misses the other net's pins. Repair
+  # here therefore removes no buffer. On R9's conditioner it then met setup
+  # on the input paths by swapping 83 cells to faster threshold voltages.
   if {[catch {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
   } message]} {
     drop_change "timing repair stopped: $message"
