@@ -184,8 +184,13 @@ if {$repair_needed} {
   check_placement
 
   # Changed cells
+  # A swap between threshold voltage flavours in place keeps every shape of
+  # the cell's pins, so the nets on it keep their wires. On R9's conditioner
+  # the ECO swapped 83 cells and routed their 158 nets again, and one of
+  # them came out with a spacing marker that dropped the change.
   set added 0
   set resized 0
+  set swapped 0
   set changed_insts [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -194,14 +199,20 @@ if {$repair_needed} {
       incr added
       dict set changed_insts $name 1
     } elseif {[dict get $cells $name] ne $now} {
-      if {[lindex [dict get $cells $name] 0] ne [lindex $now 0]} {
+      set before [dict get $cells $name]
+      if {[lrange $before 1 end] eq [lrange $now 1 end]
+          && [regsub {_(R|L|SL)$} [lindex $before 0] {}] eq [regsub {_(R|L|SL)$} [lindex $now 0] {}]} {
+        incr swapped
+        continue
+      }
+      if {[lindex $before 0] ne [lindex $now 0]} {
         incr resized
       }
       dict set changed_insts $name 1
     }
   }
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-  puts "ECO: $added cells added, $resized resized, $removed removed"
+  puts "ECO: $added cells added, $resized resized, $swapped swapped in place, $removed removed"
 
   # Changed nets
   set routed_nets {}
