@@ -190,6 +190,33 @@ macros excluded.
      - 0
      - 0
      - 3,757
+   * - R9a
+     - ``srp_top``
+     - detailed route on R8's partition views, flow extraction (trial)
+     - +2.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 1,027
+   * - R9d
+     - ``srp_tile``
+     - ECO and finish, flow extraction (trial)
+     - +15.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 6,357
+   * - R9d
+     - ``srp_cond``
+     - route, sign-off timing run only (trial)
+     - -19.5
+     - -299.3
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 3,838
 
 Records
 -------
@@ -212,3 +239,6 @@ Records
 - ``r7_partition_clock_trees.rst``: the partitions' five-stage clock trees,
   the port registers held at their pins, the incremental ECO and its spacing
   markers, and the R8 layouts that the sign-off runs judged.
+- ``r9_port_taps_and_east_region.rst``: trials on the top's east region, the
+  partitions' port taps at both corners, the SDC read on the parasitics and
+  the ECO on input paths, which led to the flow of R10.
