@@ -37,6 +37,59 @@ foreach side {setup hold} {
   }
 }
 
+# Threshold voltage swaps
+# A cell swapped to a faster flavour in place keeps every pin shape and needs
+# no routing, while timing repair strips the wires of every net that it
+# touches. On R10's conditioner repair swapped 14 cells, routed their 23 nets
+# again, and sign-off found 8 spacing violations on those nets that the
+# router's checker did not show. Setup misses are therefore first mended by
+# swaps along each failing path, through the database, which keeps the
+# wires. A round of swaps that costs hold below the margin is taken back.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $name] || [string match *clock* [$inst getName]]
+      || ![regexp {^(.*)_(R|L)$} $name -> base flavour]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+set fast_scene [sta::find_scene fast]
+set hold_floor [expr {min($eco_hold_margin, [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]])}]
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set changes [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [faster_master $inst]
+      if {$master ne "" && ![dict exists $changes [$inst getName]]} {
+        dict set changes [$inst getName] [list $inst [$inst getMaster] $master]
+      }
+    }
+  }
+  if {![dict size $changes]} {
+    break
+  }
+  dict for {name change} $changes {
+    [lindex $change 0] swapMaster [lindex $change 2]
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]] < $hold_floor} {
+    dict for {name change} $changes {
+      [lindex $change 0] swapMaster [lindex $change 1]
+    }
+    break
+  }
+  incr swaps [dict size $changes]
+}
+puts "ECO: $swaps cells swapped to faster threshold voltages in place"
+report_corner_slack $reports/5_eco_swapped.txt
+
 # Anything to fix
 set repair_needed 0
 foreach corner_name $corners {
