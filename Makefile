@@ -70,6 +70,8 @@ own-checks: flow-ci
 # and passes here. Nothing but a level's own whole run writes its folder
 # under build/signoff, and the top's run starts only after the partitions'
 # runs have ended, since its power and levels checks read their folders.
+# Each whole run writes its figures to runs/signoff.csv, which is committed
+# with the record of the run.
 signoff:
 	@mkdir -p build/checks; rm -f build/checks/signoff-*.status; status=0; \
 	$(MAKE) -k -j3 signoff-srp_top || status=1; \
@@ -99,7 +101,7 @@ signoff-srp_tile signoff-srp_cond signoff-srp_top:
 	for partition in $(if $(filter signoff-srp_top,$@),srp_tile srp_cond); do \
 	  test -f build/signoff/$$partition/report.json || { echo "no whole sign-off run of $$partition"; exit 1; }; \
 	done; \
-	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/checks/$@.log 2>&1; \
+	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/checks/$@.log 2>&1; \
 	echo $$? > build/checks/$@.status; tail -n 2 build/checks/$@.log
 
 # Cells and area of each level by unit, from a synthesis that keeps the units apart

@@ -145,8 +145,11 @@ foreach side {west east} {
 }
 
 # Group trees
+# Clusters are held to 30 um across. In R10 a leaf of the power map's
+# registers drove sinks 92 um apart, up and down the east region, and its
+# farthest clock pins saw 66 ps of slew at TT against 60.
 clock_tree_synthesis -clk_nets $group_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Balance

@@ -90,6 +90,15 @@ for {set round 0} {$round < 10} {incr round} {
 puts "ECO: $swaps cells swapped to faster threshold voltages in place"
 report_corner_slack $reports/5_eco_swapped.txt
 
+# The swaps stand on their own, and a repair below that is dropped falls
+# back to them.
+set fallback 5_route
+if {$swaps} {
+  set fallback 5_eco_swapped
+  write_db $build/$fallback.odb
+  write_def $build/$fallback.def
+}
+
 # Anything to fix
 set repair_needed 0
 foreach corner_name $corners {
@@ -111,19 +120,20 @@ proc destroy_wire {net} {
 }
 
 # A change that does not route clean, or a repair that stops, is dropped,
-# and the routed database stands as it was, with its misses left for
-# sign-off to list.
+# and the routed database with the swaps alone stands, with its misses left
+# for sign-off to list. The swaps moved no wire, so the route stage's
+# extraction still serves.
 proc drop_change {failure} {
-  global build reports
+  global build reports fallback
   write_db $build/5_eco_failed.odb
   set report [open $reports/5_eco_failed.txt w]
   puts $report $failure
-  puts $report "5_eco_failed.odb holds the change, 5_eco.odb is the routed database unchanged"
+  puts $report "5_eco_failed.odb holds the change, 5_eco.odb is $fallback.odb"
   close $report
   puts "ECO: $failure"
-  puts "ECO: the change is dropped and the routed database stands"
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  file copy -force $build/5_route.def $build/5_eco.def
+  puts "ECO: the change is dropped and $fallback.odb stands"
+  file copy -force $build/$fallback.odb $build/5_eco.odb
+  file copy -force $build/$fallback.def $build/5_eco.def
   file copy -force $build/5_route.spef $build/5_eco.spef
   exit 0
 }
@@ -440,10 +450,21 @@ if {$repair_needed} {
   # count its spacing to them. On R7 every marker of sign-off's routing check
   # (37 on the tile, 196 of 203 on the conditioner) touched a net that the
   # ECO had routed, against none after the route stage. The router's checker
-  # runs again on the whole result, and a marker on a routed net fails the
-  # change.
+  # runs again on the whole result, in a session of its own: run in this one
+  # it still saw the held wires as special and found no marker on R10's
+  # tile, where sign-off found 38 violations, each on a net that the ECO had
+  # routed, and a session of its own found them. A marker on a routed net
+  # fails the change.
   set routed_names [lmap net $routed_nets {$net getName}]
-  drt::check_drc -output_file $reports/5_eco_check.rpt
+  write_db $build/5_eco_check.odb
+  set ::env(CHECK_DATABASE) $build/5_eco_check.odb
+  set ::env(CHECK_REPORT) $reports/5_eco_check.rpt
+  file delete $reports/5_eco_check.rpt
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_check.tcl \
+      > $reports/5_eco_check.log 2>@1} message] || ![file exists $reports/5_eco_check.rpt]} {
+    drop_change "the router's checker did not run on the result, see 5_eco_check.log"
+  }
+  file delete $build/5_eco_check.odb
   set eco_markers 0
   foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [exec cat $reports/5_eco_check.rpt]] {
     foreach source [regexp -all -inline {net:(\S+)} $sources] {
