@@ -178,22 +178,29 @@ requirements. Each finding below came with the report lines that show it.
        up to nine hold buffers on each input.
      - serious
      - Port registers are found by query and held next to their pins through
-       global placement. Leaves of late port registers move to a port tap on
-       the trunk. The floorplan check fails a port register more than 10 um
-       from its pin, and was seen to fail on the R4 placement (107.5 um).
-     - ``scripts/check_floorplan.tcl`` on R8 (5.7 um at most). Still open
-       in R8: the conditioner's port register skew (66.9 ps) and two tile
-       input paths (-15.0 ps), both in ``signoff/pending``.
+       global placement. Every leaf that clocks them moves to a port tap of
+       its edge beside the root, balanced at both corners (specification,
+       "Clock tree and insertion delay"). The floorplan check fails a port
+       register more than 10 um from its pin, and was seen to fail on the
+       R4 placement (107.5 um).
+     - ``scripts/check_floorplan.tcl`` (5.7 um at most in R10). Sign-off
+       port skew 29.1 ps (tile) and 43.1 ps (conditioner) in R11, against
+       66.9 ps in R8, and both partitions meet setup and hold
+       (``runs/r10_clean_signoff.rst``).
    * - C4
      - After repairing one slew buffer and four hold buffers, the ECO stage's
        detailed route rerouted the whole die and ended with 169 or about 790
        violations.
      - serious
      - The ECO stage repairs incrementally and keeps every clean route.
-     - On R5's routed conditioner, a pass with no router marker. On R7 the
-       ECO routes left spacing markers that sign-off found, so the stage now
-       checks its result and drops such a change, and on R8 it dropped its
-       repair (GRT-0703). Not closed.
+     - On R5's routed conditioner, a pass with no router marker. On R7 and
+       R10 the ECO's routes left spacing violations that sign-off found and
+       the router's checker in the ECO's session did not. Setup misses are
+       now mended first by swaps in place, which need no routing: on R11's
+       conditioner 53 swaps met setup and every sign-off check passed. The
+       ECO checks any routes of its own in a session of its own and falls
+       back to its swaps (R12). GRT-0703 came from removing hold buffers,
+       which the ECO no longer does (``runs/r9_port_taps_and_east_region.rst``).
    * - C5
      - One repair buffer drove 106 loads, 0.328 ns of slew against 0.32 at
        FF.
@@ -215,7 +222,8 @@ requirements. Each finding below came with the report lines that show it.
      - serious
      - Repeaters sized for the 420 um run at the top.
      - ``scripts/checks/flat_timing.tcl``; ``scan_in[14]`` met by 92.9 ps
-       at the top in R6a.
+       at the top in R6a. In R10 flat timing meets setup by 4.6 ps and hold
+       by 9.4 ps in ``func`` and ``bist``, and ``shift`` is met.
    * - C8
      - The conditioner's mutants were caught 24 of 30.
      - serious
@@ -255,4 +263,5 @@ requirements. Each finding below came with the report lines that show it.
      - serious
      - Each closure pass ends with one whole ``make signoff`` from a clean
        checkout.
-     - Not yet done: R8 was run stage by stage.
+     - R10, R11 and R12, each from a fresh clone with an empty ``build/``
+       (``runs/r10_clean_signoff.rst``).

@@ -34,7 +34,7 @@ classifier's pins.
    * - Edge
      - Layer
      - Ports, from south to north or from west to east
-     - Span along the edge in run R8 (um)
+     - Span along the edge in run R10 (um)
    * - west
      - M4
      - ``scan_in[15:0]``, then ``in_valid``, ``in_ready``, ``in_config``,
@@ -43,7 +43,7 @@ classifier's pins.
    * - east
      - M4
      - ``scan_out[15:0]``, then ``out_valid``, ``out_ready``, ``out_data``
-     - 62 to 76 for the scan outputs, 78 to 156 for the stream
+     - 11 to 24 for the scan outputs, 26 to 126 for the stream
    * - south
      - M5
      - ``clk`` at the middle of the edge, then ``rst_n``, ``test_mode``,
@@ -51,9 +51,9 @@ classifier's pins.
      - 218.0 to 222.0
 
 The scan ports take the lowest slots of their edges, because their nets run
-along the south band to the partitions' scan pins. On the east edge they
-start above the power map and its halo, which fill the south-east corner up
-to about 54 um.
+along the south band to the partitions' scan pins. On the east edge the
+report stream stands below the power map and its halo, which fill the
+north-east corner from about 130 um up.
 
 Supply
 ------
@@ -61,7 +61,7 @@ Supply
 The block's supply pins are its M9 straps, which run the full height of the
 die. Each strap is 1.6 um wide, and each rail has a strap every 20 um, with
 ``VDD`` and ``VSS`` in pairs 3.6 um apart, laid so that one pair stands over
-the power map in the south-east corner. The pin order document gives the
+the power map in the north-east corner. The pin order document gives the
 first and last strap of each rail.
 
 Below M9 the block's grid is, from the top's level settings and the power

@@ -566,7 +566,7 @@ take hold buffers that the ECO pays for at SS with faster cells. A trial with ea
 at the middle of its leaves drew the trunk out to both edges, and the
 conditioner's registers then spread 21 ps further at FF after extraction.
 
-.. list-table:: Port taps after the tree in run R9 (placement parasitics, ps from the mean)
+.. list-table:: Port taps after the tree in run R10 (placement parasitics, ps from the mean)
    :header-rows: 1
 
    * - Level
@@ -578,15 +578,15 @@ conditioner's registers then spread 21 ps further at FF after extraction.
    * - ``srp_tile``
      - west
      - 153
-     - 2
-     - -41.6
-     - -19.1
+     - 3
+     - -19.0
+     - -6.7
    * - ``srp_tile``
      - east
      - 51
      - 3
-     - -36.9
-     - -22.1
+     - -33.4
+     - -20.6
    * - ``srp_cond``
      - west
      - 103
@@ -597,8 +597,8 @@ conditioner's registers then spread 21 ps further at FF after extraction.
      - east
      - 42
      - 1
-     - -38.1
-     - -11.5
+     - -31.7
+     - -8.6
 
 In run R8 the timing views give a partition's latest register 298 ps after
 its clock pin at SS and 185 ps at FF (297.5 and 184.8 ps in the tile, 293.8

@@ -1,0 +1,127 @@
+R10 to R12: make signoff from clean checkouts
+=============================================
+
+Each of these runs is one ``make signoff`` in a fresh clone of the
+repository, with an empty ``build/``: synthesis, every stage of every level
+to GDS, a whole sign-off run of each level, the project's final checks and
+the hand-off views. Each ended with the causes of its misses, and the next
+run carried the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What changed before it
+     - Time
+   * - R10
+     - 274067e
+     - the flow that R9's trials led to (``r9_port_taps_and_east_region.rst``)
+     - 88 min
+   * - R11
+     - 00be349
+     - the ECO mends setup by threshold voltage swaps in place first
+     - see below
+   * - R12
+     - 9ea4321
+     - the ECO checks its routes in a session of its own and falls back to
+       its swaps, the top's group trees are held to 30 um clusters, and each
+       whole run records its figures
+     - see below
+
+R10
+---
+
+.. list-table:: R10, sign-off of each level
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Port skew (ps)
+     - IR drop
+     - Checks that failed
+   * - ``srp_tile``
+     - -0.5 (``bc_start_out``)
+     - +8.0
+     - 29.5
+     - 0.57%
+     - routing, drc; slack open
+   * - ``srp_cond``
+     - +9.9
+     - +14.6
+     - 43.5
+     - 0.77%
+     - routing, drc; clocks only for its stale pending row
+   * - ``srp_top``
+     - +14.9
+     - +13.3
+     - 25.8
+     - 0.79%
+     - routing, drc, clocks (slew); slack and electrical only for their
+       stale pending rows; record against R8's figures; levels open
+
+The top meets timing for the first time: R8 missed setup by 165.9 ps. The
+partitions' port registers stand within the skew limit at every corner.
+The project's final checks all pass but the top's regions (38.5%):
+
+.. code-block:: text
+
+   func   slow  setup        4.6 ps  met at u_tile3/g_lane[2].u_lane.product_q[32]$_DFF_P_/D
+   func   fast  hold         9.4 ps  met at u_tile2/row_data[101]$_DFF_P_/SI
+   shift  fast  hold        12.9 ps  met at map_data[24]$_DFF_P_/D
+   skew between levels at slow: 41.1 ps, from u_tile3 to u_cond
+   ir sum: passed
+   handoff check: passed, flat timing reads the 9 delivered netlists and SPEF files
+
+Every routing violation that sign-off found at the partitions lies on a net
+that the ECO stage had routed again. On the conditioner the ECO had only
+swapped 14 cells to faster threshold voltages, but timing repair strips the
+wires of every net it touches, so it routed their 23 nets again:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 1 ... _04377_ and net4723 at 6.221 25.587 um
+   fail rules/Lef58EolKeepOut/M4: 3 ... net2588 and net4763 at 1.951 15.936 um
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (4.67, 20.38)
+
+The ECO's own check, the router's checker run in the ECO's session after
+the held wires were put back, had found no marker. The same checker run on
+the written database in a session of its own found 176 markers on R10's
+tile, among them the ones that sign-off reported.
+
+At the top, three clock pins of the power map's registers saw 66 ps of slew
+at TT against 60: a leaf of the tree builder drove registers 92 um apart up
+and down the east region. Sign-off's DRC deck also found M2 and M3
+corner-to-corner spacing markers away from the ECO's four nets, which the
+router's checker does not report.
+
+R11
+---
+
+R11 mended the ECO's setup misses by swaps through the database, which keep
+every wire. The conditioner's ECO then swapped 53 cells and routed nothing,
+and every sign-off check of the conditioner passed, but ``clocks`` failed on
+its stale pending row alone. The tile's ECO swapped 39 cells and still
+repaired hold with 9 new buffers, whose routes carried all 10 of the tile's
+routing violations.
+
+.. list-table:: R11, sign-off of the partitions
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Port skew (ps)
+     - Checks that failed
+   * - ``srp_tile``
+     - +8.9
+     - +9.4
+     - 29.1
+     - routing, drc (all on the ECO's routes); slack only for its stale
+       pending row; record against R8's figures
+   * - ``srp_cond``
+     - +9.1
+     - +14.6
+     - 43.1
+     - clocks only for its stale pending row
