@@ -566,7 +566,7 @@ take hold buffers that the ECO pays for at SS with faster cells. A trial with ea
 at the middle of its leaves drew the trunk out to both edges, and the
 conditioner's registers then spread 21 ps further at FF after extraction.
 
-.. list-table:: Port taps after the tree in run R10 (placement parasitics, ps from the mean)
+.. list-table:: Port taps after the tree in runs R10 to R12 (placement parasitics, ps from the mean)
    :header-rows: 1
 
    * - Level
@@ -600,9 +600,10 @@ conditioner's registers then spread 21 ps further at FF after extraction.
      - -31.7
      - -8.6
 
-In run R8 the timing views give a partition's latest register 298 ps after
-its clock pin at SS and 185 ps at FF (297.5 and 184.8 ps in the tile, 293.8
-and 174.6 ps in the conditioner), against 364 ps at SS for the tile in R4.
+In run R12 the timing views give a partition's latest register about
+300 ps after its clock pin at SS and 180 ps at FF (302.9 and 189.7 ps in the
+tile, 295.0 and 173.9 ps in the conditioner), against 364 ps at SS for the
+tile in R4.
 The generated table ``doc/insertion_delays.inc`` gives every level's figures.
 
 At the top, the spine in the south band carries the clock from the south pin

@@ -125,3 +125,82 @@ routing violations.
      - +14.6
      - 43.1
      - clocks only for its stale pending row
+
+R12
+---
+
+In R12 the ECO checked its routes in a session of its own. On the tile the
+checker found 11 markers on the nets of its 9 hold buffers, and the ECO fell
+back to its 39 swaps:
+
+.. code-block:: text
+
+   ECO: 39 cells swapped to faster threshold voltages in place
+   ECO: 9 cells added, 0 resized, 0 swapped in place, 0 removed
+   ECO: 11 checker markers on routed nets
+   ECO: the change is dropped and 5_eco_swapped.odb stands
+
+The conditioner's ECO swapped 53 cells again and routed nothing, and the
+top's found nothing to fix. Both partitions end SIGNOFF PASS. The top passes
+every check but ``drc``, which fails only because its pending row from R10
+has nothing left under it: its markers in R10 and R11 were the tile's ECO
+routes seen through the merged GDS (R11's at (379.50, 130.98) and
+(295.41, 130.98) are the tile's own (40.81, 124.07) in tiles 3 and 2). With
+clusters of at most 30 um the top's clock pins see at most 57.8 ps of slew at
+TT (limit 60).
+
+The project's final checks pass but two. The top's regions start at 38.5%,
+as in every run since R6. Flat timing misses setup by 10.5 ps in ``func``
+and ``bist`` on one path of the top:
+
+.. code-block:: text
+
+   func   slow  setup      -10.5 ps  FAIL at u_report.error_detail[17]$_DFFE_PP_/D
+   func   fast  hold         3.5 ps  met at u_tile1/row_data[116]$_DFF_P_/SI
+   top         1013  slow      431.2    459.5    476.2     44.9
+   u_cond      3179  slow      456.3    500.9    527.8     71.5
+   u_tile3     5798  slow      431.2    465.9    494.0     62.8
+
+The path starts at ``out_ready``, whose 445 ps outside count from the mean
+clock arrival at the registers. In the top's own sign-off that is the mean
+of the top's registers (459.5 ps at SS, +8.7 ps of slack there), while in
+flat timing it is the mean of every level's registers, 478.6 ps. The top's
+spine balances its groups to the partitions' port registers, which the port
+taps now put 20 to 35 ps before their partitions' means, so the top's
+registers come out about 20 ps before the flat mean, and those of
+``u_report`` in the band under tile 3 earliest. The path's 289 ps of logic
+then misses in flat timing only. R10's top tree, with other clusters, met
+flat timing by 4.6 ps. It is not fixed in this pass, and it stands in
+``signoff/pending`` under ``flat_timing``.
+
+.. list-table:: R12, sign-off of each level
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Port skew (ps)
+     - IR drop
+   * - ``srp_tile``
+     - PASS
+     - +8.9
+     - +3.5
+     - 29.1
+     - 0.56%
+   * - ``srp_cond``
+     - PASS
+     - +9.1
+     - +14.6
+     - 43.1
+     - 0.77%
+   * - ``srp_top``
+     - FAIL on its stale ``drc`` row alone
+     - +8.7
+     - +13.3
+     - 24.3
+     - 0.79%
+
+The runs of R10 to R12 lay in clones outside the folder that holds the
+specification's lock, and their ``lock`` check had nothing to compare (N/A).
+R13 ran in a clone beside it.

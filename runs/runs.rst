@@ -217,6 +217,78 @@ macros excluded.
      - 0
      - 0
      - 3,838
+   * - R10
+     - ``srp_tile``
+     - make signoff, whole sign-off run
+     - -0.5
+     - -0.5
+     - +8.0 (FF)
+     - 0
+     - 14 deck markers where the ECO had routed
+     - 6,313
+   * - R10
+     - ``srp_cond``
+     - make signoff, whole sign-off run
+     - +9.9
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 2 deck markers where the ECO had routed
+     - 3,764
+   * - R10
+     - ``srp_top``
+     - make signoff, whole sign-off run
+     - +14.9
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 10 deck markers where the tile's and the top's ECO had routed
+     - 959
+   * - R11
+     - ``srp_tile``
+     - make signoff, whole sign-off run
+     - +8.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 2 deck markers where the ECO had routed
+     - 6,313
+   * - R11
+     - ``srp_cond``
+     - make signoff, whole sign-off run, all checks pass
+     - +9.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 3,764
+   * - R11
+     - ``srp_top``
+     - make signoff, whole sign-off run
+     - +25.9
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 2 deck markers where the tile's ECO had routed
+     - 960
+   * - R12
+     - ``srp_tile``
+     - make signoff, SIGNOFF PASS
+     - +8.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 6,312
+   * - R12
+     - ``srp_cond``
+     - make signoff, SIGNOFF PASS
+     - +9.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 3,764
 
 Records
 -------
@@ -242,3 +314,6 @@ Records
 - ``r9_port_taps_and_east_region.rst``: trials on the top's east region, the
   partitions' port taps at both corners, the SDC read on the parasitics and
   the ECO on input paths, which led to the flow of R10.
+- ``r10_clean_signoff.rst``: ``make signoff`` from clean checkouts (R10 to
+  R13), the ECO's routes that sign-off found and its fixes, and the
+  partitions' first SIGNOFF PASS.

@@ -11,42 +11,53 @@ steering tile partition, nine SRAMs, memory BIST and scan.
 
 ![Top level after routing, with its partitions](runs/pictures/srp_top_final.png)
 
-The design is **not signed off**. Every level is built from its RTL to GDS
-by the committed flow, the top with its partitions' GDS merged, and every
-level has had a whole sign-off run (R8, `runs/r7_partition_clock_trees.rst`).
-The conditioner ends SIGNOFF OPEN on its port register skew. The tile misses
-15 ps of setup and 0.5 ps of hold on a few port paths. The top misses setup
-on long west-east nets, and its partitions have not passed. Each miss stands
-in `signoff/pending` with its figure and cause. `make signoff` has not yet
-run as one command from a clean checkout. R8's steps were run one at a time
-on the flow of commit 3579734. Since then the clock tree script also removes
-mid buffers left without loads, which stopped flat timing on R8.
+Release 1.0 is commit `cdffaac`. One `make signoff` from a clean checkout of
+it (run R13, `runs/r10_clean_signoff.rst`) builds every level from its RTL to
+GDS, the top with its partitions' GDS merged, and ends **SIGNOFF PASS** at
+`srp_tile`, `srp_cond` and `srp_top`. Scan shift, four-state reset, SRAM
+paths, SLVT share, IR sum and the clock levels pass. Two of the project's own
+targets are open, so the design is **not fully signed off**:
+
+- Flat timing across the levels misses setup by 10.5 ps in `func` and `bist`
+  on one path of the top, from `out_ready` to `u_report.error_detail[17]`.
+  In flat timing the port budgets count from the mean clock of every
+  level's registers (478.6 ps at SS), about 20 ps after the top's own
+  registers, which the spine balances to the partitions' port registers.
+  Hold and `shift` are met.
+- The top's own regions start at 38.5% against 52%, because the east region
+  must hold the power map and its halo over the partitions' full height.
+
+Both stand in `signoff/pending` with their cause. The review findings C1 to
+C12 and the runs that cover them are in `doc/design_review.rst`. The
+hand-off views (`make handoff`) come from the same run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, sign-off of each level | 889 ps, no negative slack in any mode | tile -15.0 ps (2 endpoints), conditioner +19.3 ps, top -165.9 ps (121 endpoints, west-east nets in the south band) | R8 |
-| Hold at FF, sign-off of each level | no violation | tile -0.5 ps (2 endpoints), conditioner +6.7 ps, top +20.9 ps | R8 |
-| Flat timing across the levels | no violation, every mode, SS and FF | cannot run on R8 (four unloaded clock buffers in the conditioner, removed from the flow since). With them set aside: setup -165.9 ps (the top's west-east nets), hold -0.5 ps (the tile's own); `shift` met | R8, `scripts/checks/flat_timing.tcl` |
-| Port register skew | within 44.5 ps of the mean (5%) | tile 24.7 ps, conditioner 66.9 ps, top 15.3 ps | R8 |
-| Clock insertion at SS (timing views, latest register) | about 300 ps a partition (specification, Clocking) | tile 297.5 ps, conditioner 293.8 ps, top 425.9 ps (R4: 364.5 ps in the tile) | R8, `doc/insertion_delays.inc` |
+| Sign-off of each level | SIGNOFF PASS | tile, conditioner and top PASS | R13 |
+| Clock at SS, sign-off of each level | 889 ps, no negative slack in any mode | tile +8.9 ps, conditioner +9.1 ps, top +8.7 ps | R13 |
+| Hold at FF, sign-off of each level | no violation | tile +3.5 ps, conditioner +14.6 ps, top +13.3 ps | R13 |
+| Flat timing across the levels | no violation, every mode, SS and FF | setup -10.5 ps in `func` and `bist` (open, above); hold +3.5 ps; `shift` met | R13, `scripts/checks/flat_timing.tcl` |
+| Port register skew | within 44.5 ps of the mean (5%) | tile 29.1 ps, conditioner 43.1 ps, top 24.3 ps | R13 |
+| Clock insertion at SS (timing views, latest register) | about 300 ps a partition (specification, Clocking) | tile 302.9 ps, conditioner 295.0 ps, top 441.2 ps | R13, `doc/insertion_delays.inc` |
 | Window throughput | at most 56,250 cycles a window | 16,384 | testbench `test=workload` |
 | Latency, last sample to report | at most 16,480 cycles, same for every window | 16,463, spread 0 | testbench, all runs |
 | March C- on all nine macros | at most 12,000 cycles, pass/fail per macro | 2,826 cycles, each planted fault reported at its macro | testbench `test=bist`, `test=bist_fault` |
-| Scan | at most 16 chains, none over 3,000 flops | 16 chains (27,382 flops), longest 1,933; every chain of every level shifts in simulation | R8, `scripts/checks/scan_shift.py` |
-| SLVT share | at most 28% of cells | tile 15.9%, conditioner 13.4%, top 15.9%, 15.6% in all | R8, `scripts/checks/floorplan_figures.tcl` |
-| Outline | 5:2, long side west to east; die at most 79,702 um2 | 435.888 x 175.50 um, 2.484:1, 76,498 um2 | R8 |
-| Starting utilization | 52% | tile 52.1%, conditioner 52.2%, top regions 38.5% (open) | R8, `scripts/check_floorplan.tcl` |
-| Channels between partitions | at most 12 um | about 6.3 um | R8 |
-| Routing layers, DRC | partitions M1-M6, top M1-M7, M8-M9 power; no class of error beyond a stock block's | as specified; sign-off routing and DRC pass at every level | R8 |
-| SRAM path setup slack with BIST | at least 50 ps | tile 164.6 ps, conditioner 251.0 ps, power map 374.3 ps (worst of in and out, SS) | R8, `scripts/checks/sram_paths.tcl` |
-| Static IR drop | at most 3% a rail, 2% top and 1% partition | top 0.79%, tile 0.52%, conditioner 0.80%; worst 1.59% summed (conditioner under the top) | R8, `scripts/checks/ir_sum.py` |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 and 16, conditioner 28 and 18, top 29 and 19 | R8 |
-| Power on the workload | | 137.4 mW with the partitions | R8 |
-| Cells | planned as the frozen synthesis, 175,860 | 169,107 placed at all levels | R8 |
+| Scan | at most 16 chains, none over 3,000 flops | 16 chains, longest 1,933; every chain of every level shifts in simulation | R13, `scripts/checks/scan_shift.py` |
+| SLVT share | at most 28% of cells | tile 15.9%, conditioner 13.2%, top 16.0%, 15.6% in all | R13, `scripts/checks/floorplan_figures.tcl` |
+| Outline | 5:2, long side west to east; die at most 79,702 um2 | 435.888 x 175.50 um, 2.484:1, 76,498 um2 | R13 |
+| Starting utilization | 52% | tile 52.1%, conditioner 52.2%, top regions 38.5% (open) | R13, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um | about 6.3 um | R13 |
+| Routing layers, DRC | partitions M1-M6, top M1-M7, M8-M9 power; no class of error beyond a stock block's | as specified; sign-off routing and DRC pass at every level | R13 |
+| SRAM path setup slack with BIST | at least 50 ps | tile 165.6 ps, conditioner 272.5 ps, power map 354.5 ps (worst of in and out, SS) | R13, `scripts/checks/sram_paths.tcl` |
+| Static IR drop | at most 3% a rail, 2% top and 1% partition | top 0.79%, tile 0.56%, conditioner 0.77%; worst 1.57% summed (conditioner under the top) | R13, `scripts/checks/ir_sum.py` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 and 16, conditioner 28 and 18, top 29 and 19 | R13 |
+| Power on the workload | | 137.4 mW with the partitions | R13 |
+| Cells | planned as the frozen synthesis, 175,860 | 169,107 placed at all levels | R13 |
 
-Runs are recorded in `runs/runs.rst`, each with its record.
+Runs are recorded in `runs/runs.rst`, each with its record. Timing is read
+from each level's whole sign-off run, with extracted parasitics and 5% OCV.
 
 ## Size
 
@@ -99,7 +110,7 @@ Other targets:
     make signoff                       every level to GDS, a whole sign-off run of each, the own checks and the hand-off
     make layouts                       every level to GDS, with every level's abstract and timing views
     make handoff                       the hand-off views in build/handoff, checked against what flat timing read
-    make pin-order RUN=R8              the pin order document from the final layouts
+    make pin-order RUN=R13             the pin order document from the final layouts
     make unit-cells                    cells and area of each level by unit
     make final-checks                  the project's own checks on the final layouts
     make place LEVEL=srp_cond          flow of one level up to placement
@@ -110,7 +121,8 @@ Other targets:
 sign-off run only after the partitions' runs have ended. It runs every step
 even after a failure and fails if any failed;
 a sign-off run whose misses all stand in `signoff/pending` ends SIGNOFF OPEN
-and counts as passed there. `build/` holds every result and is never
+and counts as passed there. Each level's whole run writes its figures to
+`runs/signoff.csv`, which is committed with the record of the run. `build/` holds every result and is never
 committed. The flow redoes a stage only when the content of its inputs
 changes.
 
