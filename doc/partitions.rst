@@ -14,7 +14,7 @@ Both partitions have 612 rows of 0.27 um and a core margin of 1.08 um on
 every side, so they are equally tall and their pins line up across the
 channels. They stand in one row in R0 on the top's south band, at a step
 rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
-6.34 um between them (run R4).
+6.34 um between them (run R13).
 
 .. list-table::
    :header-rows: 1
@@ -26,15 +26,15 @@ rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
    * - ``srp_cond``
      - 68.634 x 167.400
      - 66.474 x 165.240
-     - ``u_cond`` at (15.552, 9.792)
+     - ``u_cond`` at (11.520, 6.912)
    * - ``srp_tile``
      - 77.760 x 167.400
      - 75.600 x 165.240
-     - ``u_tile0`` to ``u_tile3`` at x = 90.432, 174.528, 258.624 and
-       342.720, y = 9.792
+     - ``u_tile0`` to ``u_tile3`` at x = 86.400, 170.496, 254.592 and
+       338.688, y = 6.912
 
 The die sizes follow from the floorplan settings of each level, and the
-placements are those of the final top layout of run R4.
+placements are those of the final top layout of run R13.
 
 Pins
 ----
@@ -72,7 +72,7 @@ The chain fields take the slots from south to north in the order ``scan``,
 ``pw``, ``bs_fail``, ``bc``, ``bi`` and ``cf``. A field that a partition
 lacks on an edge leaves its slots to the partition's other ports of that
 edge. The conditioner has 105 west and 107 east pins, and the tile 149 on
-each side (run R4).
+each side (run R13).
 
 Layers and keep-outs
 --------------------
