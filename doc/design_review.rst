@@ -160,7 +160,7 @@ requirements. Each finding below came with the report lines that show it.
      - Each partition's tree is built in five stages from a root at the
        middle of its registers, with the clock gates in a bank beside it
        (specification, "Clock tree and insertion delay").
-     - R12: latest register 302.9 ps (tile) and 295.0 ps (conditioner) at
+     - R13: latest register 302.9 ps (tile) and 295.0 ps (conditioner) at
        SS in the timing views, against 364.5 ps in R4, and the top at
        441.2 ps (``doc/insertion_delays.inc``). ``clock_levels.tcl`` in the
        final checks (41.1 ps between levels at SS in R10).

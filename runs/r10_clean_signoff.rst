@@ -21,12 +21,16 @@ run carried the fixes.
    * - R11
      - 00be349
      - the ECO mends setup by threshold voltage swaps in place first
-     - see below
+     - 90 min
    * - R12
      - 9ea4321
      - the ECO checks its routes in a session of its own and falls back to
        its swaps, the top's group trees are held to 30 um clusters, and each
        whole run records its figures
+     - 89 min
+   * - R13
+     - cdffaac
+     - the top's stale DRC row off the pending list (release 1.0)
      - see below
 
 R10
@@ -204,3 +208,54 @@ flat timing by 4.6 ps. It is not fixed in this pass, and it stands in
 The runs of R10 to R12 lay in clones outside the folder that holds the
 specification's lock, and their ``lock`` check had nothing to compare (N/A).
 R13 ran in a clone beside it.
+
+R13
+---
+
+R13 is the release commit, cdffaac, whose only change from R12 takes the
+top's stale DRC row off the pending list. It ran in a clone beside the
+specification's lock, so every level's ``lock`` check compared the locked
+limits. The flow's results are those of R12 (each partition's final DEF is
+the same file), and every level ends SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS srp_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS srp_cond: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS srp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: R13, sign-off of each level
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Port skew (ps)
+     - Clock pin slew at TT (ps)
+     - IR drop
+   * - ``srp_tile``
+     - +8.9
+     - +3.5
+     - 29.1
+     - 31.1
+     - 0.56%
+   * - ``srp_cond``
+     - +9.1
+     - +14.6
+     - 43.1
+     - 28.1
+     - 0.77%
+   * - ``srp_top``
+     - +8.7
+     - +13.3
+     - 24.3
+     - 57.8
+     - 0.79%
+
+Each whole run wrote its figures to ``runs/signoff.csv``, which is the file
+committed after the run. The project's final checks give the same results
+as R12: flat timing misses setup by 10.5 ps in ``func`` and ``bist`` at
+``u_report.error_detail[17]``, and the top's regions start at 38.5%, while
+the scan shift of every chain, the four-state reset, the SRAM paths, the
+SLVT share, the clock levels and the IR sum pass. ``make handoff`` then
+built the views from this run.

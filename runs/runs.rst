@@ -289,6 +289,42 @@ macros excluded.
      - 0
      - 0
      - 3,764
+   * - R12
+     - ``srp_top``
+     - make signoff, fails only on its stale DRC row
+     - +8.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 953
+   * - R13
+     - ``srp_tile``
+     - make signoff on the release commit, SIGNOFF PASS
+     - +8.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 6,312
+   * - R13
+     - ``srp_cond``
+     - make signoff on the release commit, SIGNOFF PASS
+     - +9.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 3,764
+   * - R13
+     - ``srp_top``
+     - make signoff on the release commit, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 953
 
 Records
 -------

@@ -2,47 +2,47 @@ name,figure,value
 srp_cond,bench_bist_cycles,2826
 srp_cond,bench_latency_cycles,16463
 srp_cond,bench_window_cycles,16384
-srp_cond,cell_area_um2,3757.24
+srp_cond,cell_area_um2,3764.29
 srp_cond,core_area_um2,10984.2
 srp_cond,die_area_um2,11489.3
 srp_cond,excepted_endpoints,0
 srp_cond,exceptions,8
-srp_cond,hold_slack_ns,0.006661
+srp_cond,hold_slack_ns,0.014589
 srp_cond,period_ns,0.889
-srp_cond,power_mw,25.4977
-srp_cond,setup_slack_ns,0.019336
+srp_cond,power_mw,25.4368
+srp_cond,setup_slack_ns,0.00913
 srp_cond,synth_cells,20994
 srp_cond,timed_endpoints,20408
-srp_cond,wire_length_um,122178
+srp_cond,wire_length_um,122957
 srp_tile,bench_bist_cycles,2826
 srp_tile,bench_latency_cycles,16463
 srp_tile,bench_window_cycles,16384
-srp_tile,cell_area_um2,6300.06
+srp_tile,cell_area_um2,6312.03
 srp_tile,core_area_um2,12492.1
 srp_tile,die_area_um2,13017
 srp_tile,excepted_endpoints,44
 srp_tile,exceptions,10
-srp_tile,hold_slack_ns,-0.000503
+srp_tile,hold_slack_ns,0.003496
 srp_tile,period_ns,0.889
-srp_tile,power_mw,25.9334
-srp_tile,setup_slack_ns,-0.015011
+srp_tile,power_mw,25.9988
+srp_tile,setup_slack_ns,0.008879
 srp_tile,synth_cells,37316
 srp_tile,timed_endpoints,35714
-srp_tile,wire_length_um,164724
+srp_tile,wire_length_um,166166
 srp_top,bench_bist_cycles,2826
 srp_top,bench_latency_cycles,16463
 srp_top,bench_window_cycles,16384
-srp_top,cell_area_um2,998.861
+srp_top,cell_area_um2,952.57
 srp_top,core_area_um2,75182.4
 srp_top,die_area_um2,76498.3
 srp_top,excepted_endpoints,6
 srp_top,exceptions,11
-srp_top,hold_slack_ns,0.020935
+srp_top,hold_slack_ns,0.013263
 srp_top,latency_spread_cycles,0
 srp_top,max_delays_ns,0.889
 srp_top,period_ns,0.889
-srp_top,power_mw,137.414
-srp_top,setup_slack_ns,-0.165894
+srp_top,power_mw,137.402
+srp_top,setup_slack_ns,0.008707
 srp_top,synth_cells,5602
 srp_top,timed_endpoints,8420
-srp_top,wire_length_um,89822.5
+srp_top,wire_length_um,78978.7

@@ -56,8 +56,29 @@ hand-off views (`make handoff`) come from the same run.
 | Power on the workload | | 137.4 mW with the partitions | R13 |
 | Cells | planned as the frozen synthesis, 175,860 | 169,107 placed at all levels | R13 |
 
-Runs are recorded in `runs/runs.rst`, each with its record. Timing is read
-from each level's whole sign-off run, with extracted parasitics and 5% OCV.
+Every figure comes from run R13 on commit `cdffaac`, the testbench figures
+from the bench of its sign-off runs. Runs are recorded in `runs/runs.rst`,
+each with its record. Timing is read from each level's whole sign-off run,
+with extracted parasitics and 5% OCV.
+
+## Closed and open
+
+Closed in this release, each with the run that shows it
+(`doc/design_review.rst`, "Review of the first full pass"):
+
+- C1 and C2, the clock structure: partition trees of about 300 ps at SS
+  without delay chains, the top's spine balanced to the partitions' port
+  registers, clock levels 41.4 ps apart.
+- C3, port registers at their pins, and their clock taps balanced at both
+  corners, within the skew limit at every level.
+- C4, the ECO: swaps in place first, its own routes checked in a session of
+  its own, and a fall-back to the swaps.
+- C5, C6, C8, C9 and C11 (repair margins, the grid at the power map, the
+  conditioner's mutants, the cell record and the sign-off folders), whose
+  checks pass in R13, and C12, one `make signoff` from a clean checkout.
+
+Open, in `signoff/pending`: flat timing (-10.5 ps, C7 now at a new path) and
+the top's starting utilization (38.5%, C10).
 
 ## Size
 
