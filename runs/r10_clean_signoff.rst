@@ -31,7 +31,7 @@ run carried the fixes.
    * - R13
      - cdffaac
      - the top's stale DRC row off the pending list (release 1.0)
-     - see below
+     - 90 min
 
 R10
 ---
@@ -257,5 +257,16 @@ committed after the run. The project's final checks give the same results
 as R12: flat timing misses setup by 10.5 ps in ``func`` and ``bist`` at
 ``u_report.error_detail[17]``, and the top's regions start at 38.5%, while
 the scan shift of every chain, the four-state reset, the SRAM paths, the
-SLVT share, the clock levels and the IR sum pass. ``make handoff`` then
-built the views from this run.
+SLVT share, the clock levels and the IR sum pass. ``make signoff`` then
+built the hand-off views and checked them:
+
+.. code-block:: text
+
+   final checks failed:
+     LEVEL=srp_top openroad -exit -no_init scripts/check_floorplan.tcl
+     sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl
+   handoff: 40 files in build/handoff; sign-off verdicts: srp_top PASS, srp_cond PASS, srp_tile PASS
+   handoff check: passed, flat timing reads the 9 delivered netlists and SPEF files
+
+The command exits with an error for those two checks, as it must while they
+fail.

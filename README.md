@@ -27,7 +27,8 @@ targets are open, so the design is **not fully signed off**:
 - The top's own regions start at 38.5% against 52%, because the east region
   must hold the power map and its halo over the partitions' full height.
 
-Both stand in `signoff/pending` with their cause. The review findings C1 to
+Both stand in `signoff/pending` with their cause, and `make signoff` exits
+with an error for them. The review findings C1 to
 C12 and the runs that cover them are in `doc/design_review.rst`. The
 hand-off views (`make handoff`) come from the same run.
 
