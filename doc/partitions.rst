@@ -194,3 +194,8 @@ Each partition's timing views are written from a flow SDC in which
 ``test_mode``, ``scan_en`` and ``bist_mode`` are left free, so one view
 covers all three modes, and without driving cells, because
 ``write_timing_model`` would count the clock port's driver into every arc.
+The views also carry the kit's slew limit of 320 ps as their
+``default_max_transition``, because every partition input meets a kit
+buffer first and ``write_timing_model`` gives the pins no limit. Without it,
+the top's repair cannot see the slew at a partition pin at the end of a long
+wire, which in trial R14a reached 555 ps at a tile's scan input.

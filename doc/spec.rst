@@ -879,6 +879,15 @@ block on the west stream (input delay on ``in_*``, output delay on
 block for an input path on the west side and 417 ps for an output path on the
 east side, so both ends of each stream are registered right at the pins.
 
+Flat timing counts the top's port budgets from the mean clock arrival at
+every level's registers, and most of those are partition registers. They lie
+some 20 ps after the top's own registers (19.2 ps at SS in R13), because the
+top is balanced to the partitions' port registers, which the port taps clock
+early. The top's own sign-off counts from its own mean, so it gives an input
+path about 20 ps more than flat timing does. The top's flow constraints
+therefore take 25 ps off every input budget. An output gains the same 20 ps
+in flat timing and needs no margin.
+
 A partition gives 40% of the period to the logic inside it on each side of a
 channel, so its port constraints are 60% (533 ps) outside. A path from a
 register in one partition to a register in the next then has 356 ps inside

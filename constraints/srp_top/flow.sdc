@@ -8,6 +8,16 @@ set scan_budget 222
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] ports.sdc]
 
+# Inputs against flat timing
+# Flat timing counts the port budgets from the mean clock arrival of every
+# level's registers. Most of them are partition registers, which lie some
+# 20 ps after the top's own (19.2 ps at SS in R13), because the top is
+# balanced to the partitions' port registers and those are clocked early.
+# The flow therefore gives the top's inputs 25 ps less than sign-off does.
+set flat_margin 25
+set_input_delay {*}$outside -max [expr {$west_budget + $flat_margin}] $west_inputs
+set_input_delay {*}$outside -max [expr {$east_budget + $flat_margin}] [get_ports out_ready]
+
 # The test controls are constants in every mode that sign-off times, except
 # bist_mode in shift at 10 ns. Their own setup paths at 889 ps are therefore
 # left out, while the paths through the scan and BIST muxes stay timed.

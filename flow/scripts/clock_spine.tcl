@@ -43,9 +43,12 @@ proc port_register_insertion {partition corner_name} {
 # band's west or east end. The west and east regions are tall and narrow, so
 # their registers are grouped in slabs of region_slab um, each with a tap of
 # its own.
-# The registers that drive a memory form a group of their own, because the
+# The registers that drive a memory form groups of their own, because the
 # memory's clock buffer later climbs their tree to its lead, and its wire
-# would slow every register on the branch that it joins.
+# would slow every register on the branch that it joins. They are cut into
+# slabs too. As one group, the power map's registers along its 70 um pin
+# edge got leaves that drove sinks 70 um apart, with 63.6 ps of clock slew
+# at TT against 60 (trial R14a).
 set memory_drivers {}
 foreach memory $memories {
   foreach pin [memory_registers $memory] {
@@ -74,7 +77,8 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
   set y_um [expr {double($y) / $units}]
   if {[dict exists $memory_drivers [$inst getName]]} {
-    set group memory_[lindex [split [dict get $memory_drivers [$inst getName]] .] 0]
+    set slab [expr {int(max(0.0, $y_um - $partition_south) / $region_slab)}]
+    set group memory_[lindex [split [dict get $memory_drivers [$inst getName]] .] 0]_$slab
   } elseif {$y_um < $partition_south} {
     set group band_$side
   } else {

@@ -47,6 +47,18 @@ if {$::env(VIEW) eq "lef"} {
   if {![regsub {pin\("clk"\) \{} $text "pin(\"clk\") \{\n      /* insertion delay, rise: [join $delays {, }] */" text]} {
     error "$view has no clk pin"
   }
+
+  # Slew limit at the pins
+  # The model gives the pins no limit, so the top left a 300 um scan wire
+  # into tile 3 unbuffered, with 555 ps of slew at the pin, and flat timing
+  # missed by 91 ps behind it (trial R14a). Each input meets a kit buffer
+  # first, so the pins take the kit's own limit (default_max_transition of
+  # every cell library, in ps).
+  set kit_max_transition 320
+  if {![regsub {time_unit\s*: "1ps";} $text "&\n  default_max_transition         : $kit_max_transition;" text]} {
+    error "$view has no time unit of 1ps"
+  }
+
   set file [open $view w]
   puts -nonewline $file $text
   close $file
