@@ -138,7 +138,7 @@ released:
    out_valid first sampled high   edge 2,826
 
 The testbench measured the same 2,826 cycles (``FIGURE bist_cycles``, run
-``test=bist`` of the top's sign-off run on the R13 layout), against the
+``test=bist`` of the top's sign-off run on the R14 layout), against the
 specification's limit of 12,000. The figure is set by the RTL alone and does
 not change with the layout. The same run planted a fault (bit 0 of word 77
 stuck) in three sets of macro models, and each report named exactly those
@@ -164,8 +164,8 @@ macros (``fault_bits`` is a hexadecimal mask):
      - 0x109
 
 The ``bist`` mode is timed at 889 ps with ``bist_mode`` high. The top's
-sign-off run on the R13 layout meets setup in ``bist`` as in ``func``, by
-8.7 ps at SS.
+sign-off run on the R14 layout meets setup in ``bist`` as in ``func``, by
+44.0 ps at SS.
 
 Scan
 ----
@@ -189,7 +189,7 @@ net from ``scan_in`` runs along the south band to the partition's scan pin
 at the foot of its west edge, and from the pin at the foot of its east edge
 on to ``scan_out``, with repeaters only.
 
-.. list-table:: Chains of R13, every one shifted by ``scan_shift.py`` on the final netlists
+.. list-table:: Chains of R14, every one shifted by ``scan_shift.py`` on the final netlists
    :header-rows: 1
 
    * - Top port bits
@@ -251,8 +251,8 @@ Shift and capture
 A load shifts as many cycles as the longest chain, with each shorter chain's
 pattern padded at its front. Unload overlaps the next load. The ``shift``
 mode is timed at 10 ns with 40% of the period outside the block on every
-port. In R13 the flat timing across the levels meets hold in ``shift`` by
-12.9 ps at FF.
+port. In R14 the flat timing across the levels meets hold in ``shift`` by
+13.3 ps at FF.
 
 Limits of the scan test
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -160,9 +160,9 @@ requirements. Each finding below came with the report lines that show it.
      - Each partition's tree is built in five stages from a root at the
        middle of its registers, with the clock gates in a bank beside it
        (specification, "Clock tree and insertion delay").
-     - R13: latest register 302.9 ps (tile) and 295.0 ps (conditioner) at
+     - R14: latest register 302.9 ps (tile) and 295.0 ps (conditioner) at
        SS in the timing views, against 364.5 ps in R4, and the top at
-       441.2 ps (``doc/insertion_delays.inc``). ``clock_levels.tcl`` in the
+       440.3 ps (``doc/insertion_delays.inc``). ``clock_levels.tcl`` in the
        final checks (41.1 ps between levels at SS in R10).
    * - C2
      - The tree builder put ``delaybuf`` chains in front of the ungated
@@ -224,10 +224,11 @@ requirements. Each finding below came with the report lines that show it.
      - Repeaters sized for the 420 um run at the top.
      - ``scripts/checks/flat_timing.tcl``; ``scan_in[14]`` met by 92.9 ps
        at the top in R6a. Flat timing met every mode in R10 (setup +4.6 ps,
-       hold +9.4 ps). In R13 it misses setup by 10.5 ps at
-       ``u_report.error_detail[17]`` from ``out_ready``, open in
-       ``signoff/pending`` with its cause; hold (+3.5 ps) and ``shift`` are
-       met.
+       hold +9.4 ps). In R13 it missed setup by 10.5 ps from ``out_ready``,
+       because flat timing counts the top's input budgets from a later
+       mean, and the top's flow now gives its inputs 25 ps for it. R14
+       meets every mode (setup +16.6 ps, hold +3.5 ps,
+       ``runs/r14_flat_timing.rst``).
    * - C8
      - The conditioner's mutants were caught 24 of 30.
      - serious
@@ -267,6 +268,7 @@ requirements. Each finding below came with the report lines that show it.
      - serious
      - Each closure pass ends with one whole ``make signoff`` from a clean
        checkout.
-     - R10 to R13, each from a fresh clone with an empty ``build/``
-       (``runs/r10_clean_signoff.rst``). R13, on the release commit, ends
-       SIGNOFF PASS at every level.
+     - R10 to R14, each from a fresh clone with an empty ``build/``
+       (``runs/r10_clean_signoff.rst``, ``runs/r14_flat_timing.rst``). R13
+       and R14 end SIGNOFF PASS at every level, and R14, on release 1.1,
+       also meets flat timing.

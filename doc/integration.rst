@@ -107,7 +107,7 @@ their whole length, so the drop in the chip's bumps, package and grid down to
 those straps is not part of it. The specification sets no figure for that
 part, and it must be budgeted by the chip on top of the block's 3%. In run R4
 the top's grid dropped 2.49% on ``VSS`` at the power map, over its 2%. With
-the grid above, the top's worst drop was 0.79% in run R13, and 1.57% with the
+the grid above, the top's worst drop was 0.79% in run R14, and 1.57% with the
 conditioner's own drop added.
 
 Clock
@@ -129,8 +129,8 @@ late derate.
 
 .. include:: insertion_delays.inc
 
-For example, the SS view of run R13 lets ``in_valid`` arrive up to 106 ps
-after the clock edge at the block's pin and asks it to hold for 274 ps after
+For example, the SS view of run R14 lets ``in_valid`` arrive up to 114 ps
+after the clock edge at the block's pin and asks it to hold for 287 ps after
 it, because the block's registers are clocked some 440 ps after that edge.
 A chip register that drives the pin meets both only if the chip's tree
 clocks the block's pin about the insertion delay ahead of that register.

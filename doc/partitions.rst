@@ -14,7 +14,7 @@ Both partitions have 612 rows of 0.27 um and a core margin of 1.08 um on
 every side, so they are equally tall and their pins line up across the
 channels. They stand in one row in R0 on the top's south band, at a step
 rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
-6.34 um between them (run R13).
+6.34 um between them (run R14).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
        338.688, y = 6.912
 
 The die sizes follow from the floorplan settings of each level, and the
-placements are those of the final top layout of run R13.
+placements are those of the final top layout of run R14.
 
 Pins
 ----
@@ -72,7 +72,7 @@ The chain fields take the slots from south to north in the order ``scan``,
 ``pw``, ``bs_fail``, ``bc``, ``bi`` and ``cf``. A field that a partition
 lacks on an edge leaves its slots to the partition's other ports of that
 edge. The conditioner has 105 west and 107 east pins, and the tile 149 on
-each side (run R13).
+each side (run R14).
 
 Layers and keep-outs
 --------------------

@@ -566,7 +566,7 @@ take hold buffers that the ECO pays for at SS with faster cells. A trial with ea
 at the middle of its leaves drew the trunk out to both edges, and the
 conditioner's registers then spread 21 ps further at FF after extraction.
 
-.. list-table:: Port taps after the tree in runs R10 to R13 (placement parasitics, ps from the mean)
+.. list-table:: Port taps after the tree in runs R10 to R14 (placement parasitics, ps from the mean)
    :header-rows: 1
 
    * - Level
@@ -600,7 +600,7 @@ conditioner's registers then spread 21 ps further at FF after extraction.
      - -31.7
      - -8.6
 
-In run R13 the timing views give a partition's latest register about
+In runs R13 and R14 the timing views give a partition's latest register about
 300 ps after its clock pin at SS and 180 ps at FF (302.9 and 189.7 ps in the
 tile, 295.0 and 173.9 ps in the conditioner), against 364 ps at SS for the
 tile in R4.
@@ -785,7 +785,7 @@ order of the data flow, with plain channels of about 6 um between them.
 
 .. figure:: ../runs/pictures/srp_top_final.png
 
-   The final layout of run R13, north up: the conditioner and the four tiles
+   The final layout of run R14, north up: the conditioner and the four tiles
    between the top's west and east regions, the memories in blue, the
    keep-outs in yellow and the cells shaded by density. The power map stands
    in the north-east corner.

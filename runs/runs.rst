@@ -325,6 +325,64 @@ macros excluded.
      - 0
      - 0
      - 953
+   * - R14a
+     - ``srp_top``
+     - trial on R13's partitions: 25 ps flow margin on the inputs; routed,
+       own sign-off groups and flat timing (setup -90.9 ps at a tile's scan
+       input, clock slew 63.6 ps at TT)
+     - +40.2
+     - 0
+     - +9.3 (FF)
+     - not read
+     - not run
+     - 950
+   * - R14b
+     - ``srp_top``
+     - trial: the power map's drivers clocked by slab, from the clock tree
+       on (clock slew 40.6 ps at TT)
+     - +36.4
+     - 0
+     - +9.8 (FF)
+     - not read
+     - not run
+     - 949
+   * - R14c
+     - ``srp_top``
+     - trial: partition views with the kit's slew limit, from the floorplan
+       on; flat timing passed (setup +16.6 ps, hold +3.5 ps)
+     - +44.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - not run
+     - 945
+   * - R14
+     - ``srp_tile``
+     - make signoff on release 1.1, SIGNOFF PASS; flat timing met
+     - +8.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 6,312
+   * - R14
+     - ``srp_cond``
+     - make signoff on release 1.1, SIGNOFF PASS; flat timing met
+     - +9.1
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 3,764
+   * - R14
+     - ``srp_top``
+     - make signoff on release 1.1, SIGNOFF PASS; flat timing met
+     - +44.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 945
 
 Records
 -------
@@ -353,3 +411,6 @@ Records
 - ``r10_clean_signoff.rst``: ``make signoff`` from clean checkouts (R10 to
   R13), the ECO's routes that sign-off found and its fixes, and the
   partitions' first SIGNOFF PASS.
+- ``r14_flat_timing.rst``: the top's inputs against flat timing's later
+  reference, the power map's clock groups and the partition views' slew
+  limit (trials R14a to R14c), and R14.

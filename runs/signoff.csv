@@ -32,17 +32,17 @@ srp_tile,wire_length_um,166166
 srp_top,bench_bist_cycles,2826
 srp_top,bench_latency_cycles,16463
 srp_top,bench_window_cycles,16384
-srp_top,cell_area_um2,952.57
+srp_top,cell_area_um2,944.638
 srp_top,core_area_um2,75182.4
 srp_top,die_area_um2,76498.3
 srp_top,excepted_endpoints,6
 srp_top,exceptions,11
-srp_top,hold_slack_ns,0.013263
+srp_top,hold_slack_ns,0.008687
 srp_top,latency_spread_cycles,0
 srp_top,max_delays_ns,0.889
 srp_top,period_ns,0.889
-srp_top,power_mw,137.402
-srp_top,setup_slack_ns,0.008707
+srp_top,power_mw,137.411
+srp_top,setup_slack_ns,0.043983
 srp_top,synth_cells,5602
 srp_top,timed_endpoints,8420
-srp_top,wire_length_um,78978.7
+srp_top,wire_length_um,77824.5
