@@ -272,3 +272,127 @@ requirements. Each finding below came with the report lines that show it.
        (``runs/r10_clean_signoff.rst``, ``runs/r14_flat_timing.rst``). R13
        and R14 end SIGNOFF PASS at every level, and R14, on release 1.1,
        also meets flat timing.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (four lanes, run R14) was read whole: the README, the
+specification, the constraints of every level, the top's level file, the
+floorplan check, the run records and the pending list. These findings led to
+the two-lane configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The specification said that the latency leaves no room for fewer
+       lanes. The requirements bound the latency by 65,536 / ``LANES`` + 96
+       cycles, so two lanes are allowed, and four lanes put the block at
+       175,860 cells against about 126,000.
+     - serious
+     - ``LANES`` is chosen at build time. Two lanes, the count nearest the
+       planned size, become the design, and four lanes stay a working
+       configuration. The latency and window goals follow the requirements'
+       rule.
+     - The bench of both configurations (``FIGURE lanes``) and the sign-off
+       goals ``latency_beyond_steering_cycles`` and
+       ``window_beyond_steering_cycles``.
+   * - D2
+     - The die is 435.888 x 175.50 um, 2.484 to 1, and the floorplan check
+       allowed 1% around 2.5.
+     - minor
+     - The die width is 2.5 times its height to the 0.054 um site grid, and
+       the check allows only what the grid forces.
+     - ``scripts/check_floorplan.tcl`` on the top.
+   * - D3
+     - The top's own regions start at 38.5% against 52%, because the east
+       region held the power map and the part of its halo that the 6 um
+       channel did not cover.
+     - serious
+     - Both regions are sized to 52% of what they hold. The power map's
+       pin-side keep-out lies in the channel beside tile 3, where the top
+       places no cells, and the channels take the width that the 5:2
+       outline leaves.
+     - ``scripts/check_floorplan.tcl`` on the top, and the global and
+       detailed routes at the power map's pins.
+   * - D4
+     - The top's flow took a fixed 25 ps from every input budget, derived
+       from one run's offset between the flat mean and the top's own mean.
+       A new tile moves that offset.
+     - minor
+     - The flow derives the margin from the partitions' clock arrivals and
+       prints it.
+     - The top's placement log.
+   * - D5
+     - The tile's hold (+3.5 ps) and the conditioner's port skew (43.1 ps
+       against 44.5) pass with little to spare.
+     - watch
+     - The repair margins at placement and global route stay as they are
+       for the two-lane tile.
+     - Each level's whole sign-off run.
+   * - D6
+     - The README picture, grey density at 400 x 161 pixels, does not show
+       where the partitions, the power map and its channel are.
+     - minor
+     - The picture draws the partitions' outlines and the macros.
+     - ``make picture``.
+   * - D7
+     - A level whose lock copy differs from the lock fails its verdict.
+     - minor
+     - The lock is copied before any whole run.
+     - Sign-off ``lock`` at every level.
+
+Review of the two-lane change
+-----------------------------
+
+The changed specification was reviewed against the requirements before the
+RTL changed, with concrete cases at two lanes: back-to-back windows,
+back-pressure and errors at the new window length, the return chain's
+slots, the delay-table row shared by two cycles, the latency table, and the
+tile's width and the outline against 5:2 and 52%. The cases that held are
+the corner-turn banks (the last read of a bank comes 951 cycles before its
+earliest rewrite at two lanes, 439 at four), the configuration hold (a
+packet reaches tile 3 some 85 cycles after its last steering cycle), the
+return chain, the row and half of every group, the widths of the adder tree
+and the accumulators, and the BIST length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At two lanes the east region is about 11.1 um wide, so 2.7 um of the
+       power map's 10 um keep-out lie in the region and 6 um in the
+       channel. The keep-out ends 1.3 um short, on the side that carries
+       the map's pins on M4.
+     - serious
+     - The channel beside the east region is as wide as the keep-out needs
+       beyond the region (about 7.3 um), within the 12 um limit.
+     - ``scripts/check_floorplan.tcl`` on the top, and the global and
+       detailed routes at the power map's pins.
+   * - E2
+     - The latency table did not follow the schedule. ``bc_start`` is high at
+       tile 0's pins 39 cycles after ``smp_last_in`` reaches the
+       conditioner, with no further hop, and the last result leaves tile 0
+       at ``S + 4,096G + 14``. The table booked 41, 1 and ``4,096G + 16``.
+     - minor
+     - The rows follow the schedule: 3, 39, ``4,096G + 14``, 6 and 24, which
+       gives 32,854 and 16,470 cycles.
+     - ``latency_cycles`` in every run of the testbench, at both lane counts.
+   * - E3
+     - The interface allowed 2 to 4 lanes, but three lanes give groups of
+       5.33 cycles and a window of 21,845.3 cycles.
+     - minor
+     - The interface and the specification allow 2 or 4.
+     - Synthesis and the testbench at both lane counts.

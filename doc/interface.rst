@@ -313,10 +313,15 @@ Latency and rate
 The latency is counted from the cycle in which a window's last sample is
 transferred to the first cycle in which its report is on ``out_data`` with
 ``out_valid`` high. While ``out_ready`` is high it is exactly the same for
-every window, and at most 16,480 cycles. The design gives the figure that
-the testbench prints as ``latency_cycles``.
+every window, and at most one window period plus 96 cycles. The design
+gives the figure that the testbench prints as ``latency_cycles``.
 
-The block steers one window in 16,384 cycles, the window period. Samples are
+The block steers one window in 65,536 / ``LANES`` cycles, the window period,
+where ``LANES`` is the number of multiply lanes in a tile (2 or 4, chosen
+when the block is built). A two-lane block has a window period of 32,768
+cycles and a latency of at most 32,864, and a four-lane block 16,384 and
+16,480. The testbench prints the lane count of the block that it tests as
+``lanes`` and the period as ``window_cycles``. Samples are
 taken at up to one a cycle, so a window can arrive in 2,048 cycles, and the
 block accepts the next window while the previous one is steered. The last
 sample of a window is taken no earlier than one window period after the last
@@ -417,7 +422,8 @@ register and ``in_channel`` and ``in_bin`` address it.
      - none
 
 Every configuration packet, also one that selects no register, is held at
-the head of the input buffer until 16,512 cycles have passed since the
+the head of the input buffer until one window period plus 128 cycles
+(32,896 at two lanes, 16,512 at four) have passed since the
 transfer of the last sample of the latest complete window before it. With no
 complete window since reset it is not held. Every window before the packet
 has then finished steering, so the packet applies exactly to the samples and

@@ -40,12 +40,47 @@ Levels
 
 The tile is hardened once and placed four times. Tile ``s`` owns wave speed
 ``s`` and positions 0 to 63, so its candidates are ``64 * s + p``. It learns
-``s`` from its ``tile_id`` input, which the top ties off. The number of
-multiply lanes in a tile is ``LANES`` in the package ``srp_pkg``. It is 4, and
-each lane handles two channels a cycle, so one (candidate, bin) takes four
-cycles and a window takes 64 x 64 x 4 = 16,384 cycles. The locked latency of
-16,480 cycles leaves no room for fewer lanes (two lanes would need 32,768
-cycles of steering), so ``LANES`` stays at 4.
+``s`` from its ``tile_id`` input, which the top ties off.
+
+The number of multiply lanes in a tile is ``LANES`` in the package
+``srp_pkg``. Each lane handles two channels a cycle, so a tile takes
+``G = 16 / LANES`` cycles for one (candidate, bin), and a window takes
+64 x 64 x ``G`` = 65,536 / ``LANES`` cycles. The requirements accept 2 to 4
+lanes. Three lanes do not divide the 32 channels into whole groups, so the
+design builds 2 or 4, and we build the value that brings the block nearest
+its planned size of about 126,000 cells. That is two lanes: the tile then handles four channels a
+cycle, one (candidate, bin) takes 8 cycles and a window takes 32,768 cycles,
+against the 56,250 that the input rate of 20,000 windows a second allows.
+Four lanes remain a working configuration of the same RTL, model, testbench
+and flow, and give 16,384 cycles a window. The default build stays at four lanes, the
+configuration of release 1.1, until the two-lane build is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Channels a cycle
+     - ``G``, cycles a (candidate, bin)
+     - Phasor generators
+     - Window period (cycles)
+     - Latency limit (cycles)
+   * - 2
+     - 4
+     - 8
+     - 4
+     - 32,768
+     - 32,864
+   * - 4
+     - 8
+     - 4
+     - 8
+     - 16,384
+     - 16,480
+
+The lane count is chosen when the design is built, by the make variable
+``LANES``, which defines ``SRP_LANES`` for every tool. Each lane count has a
+build folder of its own (see the README). Nothing else in the RTL is set per
+build, and no instance overrides a parameter.
 
 Data flow
 ---------
@@ -76,11 +111,14 @@ broadcast, the configuration writes and the BIST commands move one tile a
 cycle, and tile ``s`` runs ``s`` cycles after tile 0.
 
 Each tile keeps the current bin's 32 samples and preloads the next bin in a
-second register. Each cycle it reads one row of its delay table (eight 16-bit
-delays of one candidate), eight phasor generators turn delay and bin into
-cosine and sine, and four lanes of two complex multipliers form the products.
-An adder tree and a four-cycle accumulation give ``beam(c, b)``, whose power
-is added into the candidate's accumulator. The loop order is bin, then
+second register. Each cycle it takes one channel group of ``2 * LANES``
+channels. A row of its delay table holds eight 16-bit delays of one
+candidate, so at four lanes it serves one cycle and at two lanes it serves
+two, its first half in the first cycle and its second half in the next. One
+phasor generator a channel of the group turns delay and bin into cosine and
+sine, and ``LANES`` lanes of two complex multipliers form the products. An
+adder tree and an accumulation over the ``G`` groups give ``beam(c, b)``,
+whose power is added into the candidate's accumulator. The loop order is bin, then
 candidate, then channel group, so the 64 accumulators form a ring that
 advances once per candidate and needs no read multiplexer.
 
@@ -335,7 +373,8 @@ Steering schedule
 
 Cycles are counted at each tile's west pins, so tile ``s`` sees the same
 sequence ``s`` cycles after tile 0. Let ``S`` be the cycle in which
-``bc_start_in`` is high.
+``bc_start_in`` is high. A bin takes ``64 * G`` cycles, 256 at four lanes and
+512 at two.
 
 .. list-table::
    :header-rows: 1
@@ -346,37 +385,49 @@ sequence ``s`` cycles after tile 0. Let ``S`` be the cycle in which
      - the 16 words of bin 0, one a cycle, pairs 0 to 15
    * - ``S``
      - ``bc_start_in`` high
-   * - ``S + 256 * (b - 1) + 16`` to ``S + 256 * (b - 1) + 31``
+   * - ``S + 64G * (b - 1) + 16`` to ``S + 64G * (b - 1) + 31``
      - the 16 words of bin ``b``, for ``b`` = 1 to 63
-   * - ``S + 16,384``
-     - earliest ``bc_start_in`` of the next window
+   * - ``S + 4,096G``
+     - earliest ``bc_start_in`` of the next window (16,384 or 32,768)
 
 A valid word is written into slot ``bc_pair_in`` of the preload register. The
 tile copies the preload register into the current register in cycle ``S`` and
-in every 256th cycle after it, 63 more times, and the ``b``-th copy holds bin
-``b``. Within bin ``b`` the tile reads the delay rows in the order
-``4 * p + g`` (position ``p``, channel group ``g`` of channels ``8g`` to
-``8g + 7``), one a cycle. A new ``bc_start_in`` may come exactly 16,384 cycles
-after the previous one, and the tile then starts the next window with no gap.
+in every ``64G``-th cycle after it, 63 more times, and the ``b``-th copy holds
+bin ``b``. In cycle ``S + 64G * b + G * p + g`` the tile steers position
+``p`` of bin ``b`` with channel group ``g`` (``g`` = 0 to ``G - 1``), which is
+channels ``2 * LANES * g`` to ``2 * LANES * g + 2 * LANES - 1``. A new
+``bc_start_in`` may come exactly ``4,096G`` cycles after the previous one,
+and the tile then starts the next window with no gap.
 
-The delay table row ``4 * p + g`` holds the delay of channel ``8g + j`` in
-bits ``16j + 15`` to ``16j``. A delay word for channel pair ``q`` goes to row
-``4 * p + (q >> 2)``, bits ``32 * (q mod 4) + 31`` to ``32 * (q mod 4)``.
+The delay table row ``4 * p + r`` holds the delay of channel ``8r + j`` in
+bits ``16j + 15`` to ``16j``, at every lane count. A delay word for channel
+pair ``q`` goes to row ``4 * p + (q >> 2)``, bits ``32 * (q mod 4) + 31`` to
+``32 * (q mod 4)``. At four lanes group ``g`` is the whole of row
+``4 * p + g``. At two lanes groups ``2r`` and ``2r + 1`` share row
+``4 * p + r``: the sequencer requests that row in both of their cycles, the
+read-data register at the macro pins takes it each time, and a half select
+behind the register gives the generators delays 0 to 3 for the even group and
+4 to 7 for the odd one. Reading the row twice keeps the read path and the
+delay table's timing exactly as at four lanes.
 
 The power return chain has two registers in each tile, one at the west pins
 and the output register at the east pins, so a result takes two cycles to
 cross a tile. The tile puts its own result for position ``p`` on
-``pw_*_out`` in cycle ``S + R + 4p``, where ``R`` is fixed by the tile's
-pipeline (16,146). With ``S_0`` the start at tile 0, tile ``s`` starts at
-``S_0 + s`` and puts its own result out at ``S_0 + R + 4p + s``, while a
+``pw_*_out`` in cycle ``S + R + G * p``, 15 cycles after its last group of
+the last bin was steered, so ``R = 64G * 63 + G + 14`` (16,146 at four lanes,
+32,278 at two). With ``S_0`` the start at tile 0, tile ``s`` starts at
+``S_0 + s`` and puts its own result out at ``S_0 + R + G * p + s``, while a
 result from an earlier tile ``j`` leaves tile ``s`` at
-``S_0 + R + 4p + 2s - j``. At tile 3 the results of position ``p`` leave at
-offsets 3, 4, 5 and 6 for tiles 3, 2, 1 and 0, so no two results ever meet in
-one slot, and the power map receives them in the order 192, 128, 64, 0, 193,
-129 and so on. Candidate 63 is the last of a window. The output register
-takes the tile's own result in its slot and the west register otherwise, and
-an RTL assertion checks that the west register is empty in every slot that
-the tile takes.
+``S_0 + R + G * p + 2s - j``. At tile 3 the results of position ``p`` leave
+at offsets 3, 4, 5 and 6 for tiles 3, 2, 1 and 0. Two results could meet
+only if ``G`` times a difference of positions lay between 1 and 3, which
+never happens at ``G`` = 4 or 8. At four lanes the chain is then busy in
+every cycle, and at two lanes each run of four results is followed by four
+empty cycles. The power map receives them in the order 192, 128, 64, 0, 193,
+129 and so on.
+Candidate 63 is the last of a window. The output register takes the tile's
+own result in its slot and the west register otherwise, and an RTL assertion
+checks that the west register is empty in every slot that the tile takes.
 
 Conditioner schedule
 --------------------
@@ -385,8 +436,11 @@ The conditioner starts steering a fixed number of cycles after the last
 sample of a window arrives on ``smp_last_in``: ``bc_start_out`` is high 39
 cycles after the cycle in which ``smp_last_in`` is at the pins. That number covers its
 pipeline up to the last corner-turn write, so the first read of a bank always
-comes after its last write, whatever gaps the input had. The top makes sure
-that the last samples of two windows are at least 16,384 cycles apart, so a
+comes after its last write, whatever gaps the input had. The 39 cycles are
+the same at every lane count, and only the bin slot of the read schedule
+follows ``LANES``: a bin has ``64G`` cycles, and bin 0 is read 32 cycles
+ahead of bin 1's slot. The top makes sure that the last samples of
+two windows are at least one window period (``4,096G`` cycles) apart, so a
 window's steering never starts before the previous one ends. An RTL assertion
 in the conditioner checks that no macro is read and written in one cycle.
 
@@ -618,16 +672,20 @@ Floorplan
 Planned size
 ~~~~~~~~~~~~
 
-The planned size of each level is its frozen synthesis (the netlists of R4,
-standard cells only, from the flow's synthesis report): 37,316 cells
-(5,099.9 um2) for the tile, 20,994 (2,930.2 um2) for the conditioner and
-5,602 (730.5 um2) for the top's own logic, so 175,860 cells in all with the
-four tiles. The requirements estimated about 126,000 cells as placed. The
-first plan had a tile of 24,000 cells, and the difference is almost all
-there. ``LANES`` is 4, the only value that the latency allows (see "Levels"),
-and at that rate a tile needs its four lanes of 32 real 8x8 multiplies, its
-eight phasor generators and its ring of 64 accumulators, so the plan now
-follows the synthesis.
+At four lanes the planned size of each level is its frozen synthesis (the
+netlists of R4, standard cells only, from the flow's synthesis report):
+37,316 cells (5,099.9 um2) for the tile, 20,994 (2,930.2 um2) for the
+conditioner and 5,602 (730.5 um2) for the top's own logic, so 175,860 cells
+in all with the four tiles. The requirements estimate about 126,000 cells as
+placed, and the difference is almost all in the tile, whose lanes and phasor
+generators grow with ``LANES``.
+
+Two lanes halve both units. By the four-lane split below they take 6,920
+cells (864.4 um2) of lanes and 4,708 cells (549.7 um2) of generators out of
+each tile, which leaves about 25,700 cells (3,686 um2) a tile and puts the
+block near 129,000 cells. The two-lane sizes in the next section are that
+estimate until the first two-lane synthesis, whose figures then replace it
+here once.
 
 The table splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
 which synthesizes a level as the flow does (same Liberty at SS, dont-use
@@ -790,16 +848,34 @@ order of the data flow, with plain channels of about 6 um between them.
    keep-outs in yellow and the cells shaded by density. The power map stands
    in the north-east corner.
 
-With 612 rows of 0.27 um the partition cores are 165.24 um tall, the height
-at which the die comes out near 5:2. Each region of the top is sized to what
-it holds. The west region is 4 um wide (206 um2 of cells in R4). The east
-region is the power map with the part of its 10 um halo that the channel
-beside tile 3 does not already cover. The band is 21 rows (5.83 um), which
-its horizontal tracks at the east end need: a band of 17 rows, which its
-cells alone would allow, made global placement diverge. The die is then
-435.888 x 175.50 um (76,498 um2, 2.484 to 1), under the 79,702 um2 goal.
+The outline is derived the same way at every lane count. Each partition's
+core and each of the top's two regions start at 52% of what they hold,
+every partition has the height of the tallest core that the 5:2 die allows
+above the south band, and the die is exactly 2.5 times as wide as it is tall
+to the 0.054 um site grid. The channels between the partitions are plain and
+take whatever width the outline leaves, at most 12 um. The power map's 10 um
+keep-out on its pin side starts in the east region, beside the map, and
+goes on into the channel beside tile 3, where the top places no cells
+anyway. That channel is therefore as wide as the keep-out needs beyond the
+region (10 um less the strip beside the map, at two lanes about 7.3 um),
+and the other five share the rest. The east region holds the map and the
+logic below it.
 
-.. list-table::
+The band is 5.832 um tall (21.6 rows), so that the partitions stand on the
+0.576 um grid above it. Its horizontal tracks at the east end need that
+height: a band of 17 rows, which its cells alone would allow, made global
+placement diverge.
+
+At two lanes the estimate above gives a tile core of about 9,790 um2 and a
+conditioner core of 11,040 um2 at 52%. The top's west region needs about
+400 um2 (206 um2 of cells in R4) and the east region about 1,660 um2
+(510 um2 of cells and the 351 um2 power map). With channels of about 6 um
+and the east channel of about 7.5 um the die comes out near 402 x 161 um
+(about 65,000 um2), with partition cores about 150 um tall, a tile core about
+66 um wide, a west region about 2.7 um wide and an east region about 11 um
+wide. These widths are computed again from the first two-lane synthesis.
+
+.. list-table:: Four-lane outline (release 1.1, run R14)
    :header-rows: 1
 
    * - Region
@@ -828,14 +904,13 @@ cells alone would allow, made global placement diverge. The die is then
      - 5.83 tall
      -
 
-The top's own regions cannot start at 52%. For that the two regions
-together would have to be 12.4 um wide, and the east region alone must be
-12.36 um wide over the partitions' full height to hold the power map and
-the rest of its halo. They start at 38.5% (R6, floorplan check).
-
-The partition cores were sized from the first synthesis (R1, 5,087.5 um2 of
-cells in the tile and 2,899.3 um2 in the conditioner). The frozen netlists
-in the table above fill them to 52.1% and 52.2%.
+The four-lane outline predates this rule. Its die is 435.888 x 175.50 um
+(76,498 um2, 2.484 to 1) with 612 rows of 0.27 um in each partition core,
+and its top regions start at 38.5%, because the east region was as wide as
+the power map and the part of its halo that the 6 um channel did not cover
+(R6 to R14). Its partition cores were sized from the first synthesis (R1,
+5,087.5 um2 of cells in the tile and 2,899.3 um2 in the conditioner), and
+the frozen netlists fill them to 52.1% and 52.2%.
 
 Every register that captures an input port or drives an output port is
 placed next to its pin before global placement and held there through it, so
@@ -909,26 +984,40 @@ Latency
 -------
 
 The latency from the transfer of a window's last sample to its report must be
-the same for every window and at most 16,480 cycles. The budget below is the
-plan, and the measured figure is the one that the testbench prints.
+the same for every window and at most 65,536 / ``LANES`` + 96 cycles, so the
+96 cycles beyond steering are what the design may spend on conditioning, the
+broadcast, the return chain and the report. The budget below is the plan,
+and the measured figure is the one that the testbench prints. Only the
+steering row depends on the lane count. The rows follow the schedule above,
+and the last one is an estimate: the four-lane block measures 16,463 cycles,
+seven fewer than the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Step after the last sample is transferred
-     - Cycles
+     - Two lanes
+     - Four lanes
    * - skid buffer and stream checker to the conditioner's pins
      - 3
+     - 3
    * - conditioner pipeline to the last corner-turn write, steering start,
-       bin 0 reads and words
-     - 41
-   * - hop to tile 0
-     - 1
+       bin 0 reads and words, up to ``bc_start`` at tile 0's pins
+     - 39
+     - 39
    * - steering in tile 0, up to its last result on the return chain
-     - 16,400
+       (``R + 63G = 4,096G + 14``)
+     - 32,782
+     - 16,398
    * - three hops of two cycles to tile 3's east pins
+     - 6
      - 6
    * - power-map write, neighbour reads, divide and report
      - 24
+     - 24
    * - total
-     - 16,475
+     - 32,854
+     - 16,470
+   * - limit
+     - 32,864
+     - 16,480
