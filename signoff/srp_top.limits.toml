@@ -52,8 +52,19 @@ figure = "bench_window_cycles"
 max = 56250
 
 [[goal]]
-figure = "bench_max_latency_cycles"
-max = 16480
+figure = "bench_lanes"
+min = 2
+max = 4
+
+[[goal]]
+figure = "window_beyond_steering_cycles"
+value = "bench_window_cycles - 65536 / bench_lanes"
+max = 0
+
+[[goal]]
+figure = "latency_beyond_steering_cycles"
+value = "bench_max_latency_cycles - 65536 / bench_lanes"
+max = 96
 
 [[goal]]
 figure = "latency_spread_cycles"

@@ -3,11 +3,12 @@
 
 module srp_tb;
 
+  import srp_pkg::LANES;
+
   // limits of the interface
-  localparam longint LATENCY_LIMIT = 16480;
-  localparam longint WINDOW_LIMIT = 56250;
-  localparam longint CONFIG_HOLD = 16512;
-  localparam longint WINDOW_SPACING = 16384;
+  localparam longint WINDOW_PERIOD = 65536 / LANES;
+  localparam longint LATENCY_LIMIT = WINDOW_PERIOD + 96;
+  localparam longint CONFIG_HOLD = WINDOW_PERIOD + 128;
   localparam longint BIST_LIMIT = 12000;
   localparam int MAX_OUTSTANDING = 3;
   localparam int LAST_INDEX = 2047;
@@ -19,7 +20,7 @@ module srp_tb;
   localparam int PENDING_DEPTH = 8;
   localparam int POWER_ON_CYCLES = 8;
   localparam int TAIL_CYCLES = 4096;
-  localparam longint STALL_LIMIT = 40000;
+  localparam longint STALL_LIMIT = 5 * WINDOW_PERIOD / 2;
   localparam longint CYCLE_LIMIT = 2_000_000;
   localparam logic [63:0] EMPTY_WORD = '1;
 
@@ -120,7 +121,7 @@ module srp_tb;
   task automatic load_cases();
     string stem;
     int kind;
-    stem = {"tests/cases/", test_name};
+    stem = $sformatf("tests/cases/lanes%0d/%s", LANES, test_name);
     for (int i = 0; i < STIM_WORDS; i++) stim[i] = EMPTY_WORD;
     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = EMPTY_WORD;
     $readmemh({stem, ".stim"}, stim);
@@ -319,6 +320,7 @@ module srp_tb;
         fail("bist_fault needs +fault_bit or a non-zero +fault_bits");
       end
     end
+    if (workload_run) $display("FIGURE lanes %0d", LANES);
     if (bist_run) bist_mode = 1'b1;
     else load_cases();
 
@@ -419,7 +421,7 @@ module srp_tb;
 
   task automatic complete_window();
     int slot;
-    if (windows_done > 0 && cycle - last_sample_edge < WINDOW_SPACING)
+    if (windows_done > 0 && cycle - last_sample_edge < WINDOW_PERIOD)
       fail($sformatf("last samples only %0d cycles apart", cycle - last_sample_edge));
     if (windows_done - windows_reported >= PENDING_DEPTH) fail("too many windows without a report");
     slot = windows_done % PENDING_DEPTH;
@@ -522,7 +524,7 @@ module srp_tb;
 
     if (workload_run && report_seen) begin
       $display("FIGURE window_cycles %0d", cycle - report_edge);
-      if (cycle - report_edge > WINDOW_LIMIT)
+      if (cycle - report_edge > WINDOW_PERIOD)
         fail($sformatf("window reports %0d cycles apart", cycle - report_edge));
     end
     report_seen = 1'b1;

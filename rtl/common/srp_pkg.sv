@@ -1,15 +1,34 @@
 // Mackenzie-SRP sizes and constants
+`ifndef SRP_LANES
+`define SRP_LANES 4
+`endif
+
 package srp_pkg;
 
-  localparam int LANES = 4;
+  // Multiply lanes a tile, chosen at build time (make LANES=2)
+  localparam int LANES = `SRP_LANES;
   localparam int CHANNELS = 32;
   localparam int BINS = 64;
   localparam int POSITIONS = 64;
   localparam int SPEEDS = 4;
+  localparam int MACROS = 9;
+
+  // Channel groups, G of them for each (candidate, bin), one a cycle
   localparam int GROUP_CHANNELS = 2 * LANES;
   localparam int GROUPS = CHANNELS / GROUP_CHANNELS;
-  localparam int WINDOW_CYCLES = BINS * POSITIONS * GROUPS;
-  localparam int MACROS = 9;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+
+  // Delay table rows of eight delays, four for each candidate
+  localparam int ROW_CHANNELS = 8;
+  localparam int ROWS = CHANNELS / ROW_CHANNELS;
+  localparam int ROW_GROUPS = GROUPS / ROWS;
+  localparam int ROW_GROUP_BITS = $clog2(ROW_GROUPS);
+
+  // Steering schedule
+  localparam int BIN_CYCLES = POSITIONS * GROUPS;
+  localparam int BIN_CYCLE_BITS = $clog2(BIN_CYCLES);
+  localparam int WINDOW_CYCLES = BINS * BIN_CYCLES;
+  localparam int WINDOW_BITS = $clog2(WINDOW_CYCLES);
 
   // Configuration write kinds on the cf_ chain
   localparam logic [1:0] CF_COEFFICIENT = 2'd0;

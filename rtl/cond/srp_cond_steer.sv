@@ -1,10 +1,13 @@
 // Steering sequencer. After a window is complete its bank is read bin by
 // bin, 16 channel pairs a bin, and each read gives the even and the odd
 // channel of one pair in the same word. A schedule counter gives every bin
-// a slot of 256 cycles and reads in the first 16 cycles of the slot. Bin 0
-// is read 32 cycles ahead of bin 1, so its words end on the cycle before
-// bc_start_out and the tiles can preload it.
-module srp_cond_steer (
+// a slot of BIN_CYCLES cycles (256 at four lanes, 512 at two) and reads in
+// the first 16 cycles of the slot. Bin 0 is read 32 cycles ahead of bin 1,
+// so its words end on the cycle before bc_start_out and the tiles can
+// preload it.
+module srp_cond_steer
+  import srp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
@@ -22,16 +25,19 @@ module srp_cond_steer (
   output logic        bc_start_out
 );
 
-  // The start pulse takes the schedule position right after the bin 0 burst
-  localparam logic [13:0] IDLE = '1;
-  localparam logic [13:0] PRELOAD = 14'd224;
-  localparam logic [13:0] START = 14'd240;
-  localparam logic [3:0]  READ_LATENCY = 4'd3;
+  localparam int BURST_BITS = BIN_CYCLE_BITS - 4;
 
-  logic [13:0] schedule;
-  logic        bank;
-  logic [5:0]  bin;
-  logic        read;
+  // The start pulse takes the schedule position right after the bin 0 burst
+  localparam logic [WINDOW_BITS-1:0] IDLE = '1;
+  localparam logic [WINDOW_BITS-1:0] PRELOAD = WINDOW_BITS'(BIN_CYCLES - 32);
+  localparam logic [WINDOW_BITS-1:0] START = WINDOW_BITS'(BIN_CYCLES - 16);
+  localparam logic [BURST_BITS-1:0]  PRELOAD_BURST = BURST_BITS'((BIN_CYCLES - 32) / 16);
+  localparam logic [3:0]             READ_LATENCY = 4'd3;
+
+  logic [WINDOW_BITS-1:0] schedule;
+  logic                   bank;
+  logic [5:0]             bin;
+  logic                   read;
 
   logic        read_valid;
   logic        capture_valid;
@@ -53,7 +59,7 @@ module srp_cond_steer (
       schedule <= PRELOAD;
       bank <= window_bank;
     end else if (schedule != IDLE) begin
-      schedule <= schedule + 14'd1;
+      schedule <= schedule + WINDOW_BITS'(1);
     end
   end
 
@@ -70,8 +76,8 @@ module srp_cond_steer (
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !window_done || schedule == IDLE);
 
   // Read requests
-  assign bin = schedule[13:8];
-  assign read = bin == '0 ? schedule[7:4] == 4'd14 : schedule[7:4] == 4'd0;
+  assign bin = schedule[WINDOW_BITS-1:BIN_CYCLE_BITS];
+  assign read = bin == '0 ? schedule[BIN_CYCLE_BITS-1:4] == PRELOAD_BURST : schedule[BIN_CYCLE_BITS-1:4] == '0;
   assign read_request = {read && bank, read && !bank};
   assign read_addr = {schedule[3:0], bin[5:2]};
 
@@ -122,7 +128,7 @@ module srp_cond_steer (
       bc_start_out <= 1'b0;
     end else begin
       bc_valid_out <= word_valid;
-      bc_start_out <= schedule == START + 14'(READ_LATENCY);
+      bc_start_out <= schedule == START + WINDOW_BITS'(READ_LATENCY);
     end
   end
 

@@ -1,9 +1,10 @@
 // Steering tile of one wave speed.
 // Every west chain is registered at the pins, and bc_, cf_ and bi_ leave east
-// from those registers. Each cycle the tile reads one delay row, turns its
-// eight delays into phasors, multiplies them with the current bin in four
-// lanes and adds the beam power into a ring of 64 accumulators. During the
-// last bin the rounded powers join the pw_ chain in the tile's own slot.
+// from those registers. Each cycle the tile takes one channel group, turns
+// its delays into phasors and multiplies them with the current bin in the
+// lanes, and once per candidate it adds the beam power into a ring of 64
+// accumulators. During the last bin the rounded powers join the pw_ chain in
+// the tile's own slot.
 module srp_tile
   import srp_pkg::*;
 (
@@ -82,7 +83,11 @@ module srp_tile
   logic [7:0]                          steer_address;
   logic [15:0]                         bin_step;
   logic                                copy;
-  logic [1:0]                          group;
+  logic [GROUP_BITS-1:0]               group;
+  // A four-lane tile takes whole rows and leaves half unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                half;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                                beam_start;
   logic                                advance;
   logic                                fresh;
@@ -93,7 +98,8 @@ module srp_tile
   logic [7:0]                          delay_address;
   logic [127:0]                        read_data;
   logic                                delay_fail;
-  logic [GROUP_CHANNELS-1:0][15:0]     delay_q;
+  logic [ROW_GROUPS-1:0][GROUP_CHANNELS-1:0][15:0] delay_q;
+  logic [GROUP_CHANNELS-1:0][15:0]     delay;
 
   logic [GROUP_CHANNELS-1:0][15:0]     sample;
   logic [GROUP_CHANNELS-1:0][7:0]      cosine;
@@ -182,6 +188,7 @@ module srp_tile
     .bin_step(bin_step),
     .copy(copy),
     .group(group),
+    .half(half),
     .beam_start(beam_start),
     .advance(advance),
     .fresh(fresh),
@@ -214,6 +221,16 @@ module srp_tile
     delay_q <= read_data;
   end
 
+  // Half row select
+  // A two-lane tile reads each row for two groups, and the odd group takes
+  // the upper four delays. The select sits behind the register, so the macro
+  // read path is the same at both lane counts.
+  if (ROW_GROUPS > 1) begin : g_half
+    assign delay = delay_q[half];
+  end else begin : g_whole
+    assign delay = delay_q[0];
+  end
+
   // Samples of the current bin
   srp_tile_samples u_samples (
     .clk(clk),
@@ -230,7 +247,7 @@ module srp_tile
   for (genvar j = 0; j < GROUP_CHANNELS; j++) begin : g_generator
     srp_tile_generator u_generator (
       .clk(clk),
-      .delay(delay_q[j]),
+      .delay(delay[j]),
       .step(bin_step),
       .cosine(cosine[j]),
       .sine(sine[j])

@@ -1,7 +1,7 @@
 // Beam of one candidate and its power.
-// We add the eight channel products of a row and accumulate four rows, one
-// per channel group, which gives beam(c, b) in 21-bit I and Q. Each part is
-// then squared as three products of its upper and lower halves, and the last
+// We add the channel products of a group and accumulate the groups of the
+// candidate, which gives beam(c, b) in 21-bit I and Q. Each part is then
+// squared as three products of its upper and lower halves, and the last
 // stage adds all six into the 41-bit beam power.
 module srp_tile_beam
   import srp_pkg::*;
@@ -45,7 +45,7 @@ module srp_tile_beam
     tree_q <= sum_q;
   end
 
-  // Accumulation over the four groups
+  // Accumulation over the groups
   always_ff @(posedge clk) begin
     beam_i <= (beam_start ? 21'sd0 : beam_i) + tree_i;
     beam_q <= (beam_start ? 21'sd0 : beam_q) + tree_q;

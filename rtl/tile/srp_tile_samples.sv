@@ -12,7 +12,7 @@ module srp_tile_samples
   input  logic [3:0]                      pair,
   input  logic [31:0]                     data,
   input  logic                            copy,
-  input  logic [1:0]                      group,
+  input  logic [GROUP_BITS-1:0]           group,
   output logic [GROUP_CHANNELS-1:0][15:0] sample
 );
 

@@ -35,14 +35,14 @@ module srp_top_check
 );
 
   localparam int POSITION_BITS = 11;
-  localparam int CONFIG_WAIT = 16512;
+  localparam int CONFIG_WAIT = WINDOW_CYCLES + 128;
 
   // The timer reads 0 two cycles after the port transfer of a last sample.
   // The port decides one cycle ahead, and a packet at the head was taken at
   // least one cycle before, which gives the two offsets below.
   localparam int SPACING_LIMIT = WINDOW_CYCLES - 3;
   localparam int CONFIG_LIMIT = CONFIG_WAIT - 1;
-  localparam int TIMER_BITS = 15;
+  localparam int TIMER_BITS = $clog2(CONFIG_WAIT);
 
   logic                     live;
   logic [7:0]               tag;
