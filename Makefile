@@ -1,4 +1,9 @@
 # Mackenzie-SRP build and checks
+#
+# LANES chooses the configuration of every target (flow/lanes.mk). The
+# default builds in build/ and signs off as srp_tile, srp_cond and srp_top.
+# make LANES=2 <target> builds in build/lanes2/ and signs off as
+# srp_tile-lanes2 and so on, in build/signoff/srp_tile-lanes2.
 
 SHELL := /bin/bash
 LEVELS := srp_tile srp_cond srp_top
@@ -7,9 +12,11 @@ JOBS ?= 12
 SIGNOFF_JOBS ?= 5
 PYTHON ?= python3
 
+include flow/lanes.mk
 export THREADS
 
-.PHONY: all test model cases bench mutants early flow-ci floorplan-check own-checks picture signoff layouts final-checks synth place clean \
+.PHONY: all test model cases bench bench-short bench-lanes descriptions mutants early flow-ci floorplan-check own-checks picture \
+  signoff layouts final-checks synth place clean \
   unit-cells layout-srp_tile layout-srp_cond layout-srp_top signoff-srp_tile signoff-srp_cond signoff-srp_top \
   handoff handoff-check pin-order insertion-delays
 
@@ -17,8 +24,29 @@ all: test
 
 include flow/handoff.mk
 
-# CI entry point, as the README gives it
-test: model bench mutants flow-ci early floorplan-check own-checks
+# Design description of each level, which a configuration other than the
+# default reads from its build folder, with its RTL defines added for the
+# design and for the bench
+DESIGN_srp_tile = designs/srp_tile.json
+DESIGN_srp_cond = designs/srp_cond.json
+DESIGN_srp_top = design.json
+
+# Sign-off variables of a level in this configuration (the [vars] of
+# signoff/<level>.toml), none for the default. Like the two below, it starts
+# with a space and follows its neighbour directly.
+signoff_vars = $(if $(SIGNOFF_VARIANT), -D variant=$(SIGNOFF_VARIANT) -D build=$(BUILD_ROOT) -D design=$(BUILD_ROOT)/$(DESIGN_$(1)))
+
+# The configuration's RTL defines and sign-off run names, as the project's
+# own checks take them
+SIM_DEFINES = $(if $(RTL_DEFINES), $(foreach define,$(RTL_DEFINES),--define $(define)))
+VARIANT_ARGS = $(if $(SIGNOFF_VARIANT), --variant=$(SIGNOFF_VARIANT))
+
+# The lane count that CI tests beside the default
+OTHER_LANES := $(filter-out $(DEFAULT_LANES),2 4)
+
+# CI entry point, as the README gives it. The default configuration's test
+# takes the other lane count's short bench along.
+test: model bench mutants flow-ci early floorplan-check own-checks $(if $(SIGNOFF_VARIANT),,bench-lanes)
 
 # Reference model self-test
 model:
@@ -28,29 +56,45 @@ model:
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
+# The committed design descriptions with the RTL defines of a configuration
+# other than the default, in its build folder; nothing for the default
+descriptions:
+ifneq ($(SIGNOFF_VARIANT),)
+	@$(foreach level,$(LEVELS),$(PYTHON) scripts/design_defines.py $(DESIGN_$(level)) $(BUILD_ROOT)/$(DESIGN_$(level)) $(RTL_DEFINES) || exit 1;)
+endif
+
 # Lock, design description, testbench and its coverage at every level
-bench:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage --out build/checks/$$level.bench || exit 1; \
-	done
+bench: descriptions
+	@$(foreach level,$(LEVELS),\
+	  signoff run signoff/$(level).toml$(call signoff_vars,$(level)) -j $(JOBS) --only lock,design,bench,coverage --out $(BUILD_ROOT)/checks/$(level).bench || exit 1;)
+
+# Lock and design description at every level, and the testbench without its
+# coverage at the top. The partitions' benches are the top's testbench.
+bench-short: descriptions
+	@$(foreach level,srp_tile srp_cond,\
+	  signoff run signoff/$(level).toml$(call signoff_vars,$(level)) -j $(JOBS) --only lock,design --out $(BUILD_ROOT)/checks/$(level).design || exit 1;)
+	signoff run signoff/srp_top.toml$(call signoff_vars,srp_top) -j $(JOBS) --only lock,design,bench --out $(BUILD_ROOT)/checks/srp_top.bench
+
+# The short bench of the other lane count, which CI runs beside the default
+bench-lanes:
+	$(MAKE) --no-print-directory bench-short LANES=$(OTHER_LANES)
 
 # Mutants of every level, with the top-level testbench
-mutants:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/checks/$$level.mutants || exit 1; \
-	done
+mutants: descriptions
+	@$(foreach level,$(LEVELS),\
+	  signoff run signoff/$(level).toml$(call signoff_vars,$(level)) -j $(JOBS) --only mutants --out $(BUILD_ROOT)/checks/$(level).mutants || exit 1;)
 
 # Flow through placement of the main partition
 flow-ci:
 	$(MAKE) -f flow/flow.mk LEVEL=srp_tile place
 
 # Constraints and taps of every level before routing
-early: flow-ci
-	signoff run signoff/srp_tile.toml -j $(JOBS) --early build/srp_tile/3_place.odb --out build/checks/srp_tile.early
+early: flow-ci descriptions
+	signoff run signoff/srp_tile.toml$(call signoff_vars,srp_tile) -j $(JOBS) --early $(BUILD_ROOT)/srp_tile/3_place.odb --out $(BUILD_ROOT)/checks/srp_tile.early
 	$(MAKE) -f flow/flow.mk LEVEL=srp_cond synth
-	signoff run signoff/srp_cond.toml -j $(JOBS) --early build/srp_cond/1_synth.v --out build/checks/srp_cond.early
+	signoff run signoff/srp_cond.toml$(call signoff_vars,srp_cond) -j $(JOBS) --early $(BUILD_ROOT)/srp_cond/1_synth.v --out $(BUILD_ROOT)/checks/srp_cond.early
 	$(MAKE) -f flow/flow.mk LEVEL=srp_top synth
-	signoff run signoff/srp_top.toml -j $(JOBS) --early build/srp_top/1_synth.v --out build/checks/srp_top.early
+	signoff run signoff/srp_top.toml$(call signoff_vars,srp_top) -j $(JOBS) --early $(BUILD_ROOT)/srp_top/1_synth.v --out $(BUILD_ROOT)/checks/srp_top.early
 
 # Floorplan and scan targets of the placed tile
 floorplan-check: flow-ci
@@ -58,26 +102,26 @@ floorplan-check: flow-ci
 
 # The project's own checks of what sign-off does not measure, on the placed tile
 own-checks: flow-ci
-	$(PYTHON) scripts/checks/four_state.py
-	$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 3_place
-	LEVEL=srp_tile DATABASE=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/sram_paths.tcl
-	DATABASES=build/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/floorplan_figures.tcl
+	$(PYTHON) scripts/checks/four_state.py --work $(BUILD_ROOT)/checks/srp_top.four_state$(SIM_DEFINES)
+	$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 3_place --build $(BUILD_ROOT)$(SIM_DEFINES)
+	LEVEL=srp_tile DATABASE=$(BUILD_ROOT)/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/sram_paths.tcl
+	DATABASES=$(BUILD_ROOT)/srp_tile/3_place.odb openroad -exit -no_init scripts/checks/floorplan_figures.tcl
 
 # Every level from its RTL to GDS, the partitions side by side, then a whole
 # sign-off run of each level, the project's own checks on the final layouts
 # and the hand-off views. Each step runs, and the target fails if any failed.
 # A sign-off run whose every miss stands in signoff/pending ends SIGNOFF OPEN
 # and passes here. Nothing but a level's own whole run writes its folder
-# under build/signoff, and the top's run starts only after the partitions'
-# runs have ended, since its power and levels checks read their folders.
-# Each whole run writes its figures to runs/signoff.csv, which is committed
-# with the record of the run.
+# under build/signoff (srp_tile, or srp_tile-lanes2 for LANES=2), and the
+# top's run starts only after the partitions' runs have ended, since its
+# power and levels checks read their folders. Each whole run writes its
+# figures to runs/signoff.csv, which is committed with the record of the run.
 signoff:
-	@mkdir -p build/checks; rm -f build/checks/signoff-*.status; status=0; \
+	@mkdir -p $(BUILD_ROOT)/checks; rm -f $(BUILD_ROOT)/checks/signoff-*.status; status=0; \
 	$(MAKE) -k -j3 signoff-srp_top || status=1; \
 	for level in $(LEVELS); do \
-	  result=$$(cat build/checks/signoff-$$level.status 2>/dev/null || echo "not run"); \
-	  echo "$$level: sign-off exit status $$result"; \
+	  result=$$(cat $(BUILD_ROOT)/checks/signoff-$$level.status 2>/dev/null || echo "not run"); \
+	  echo "$$level$(SIGNOFF_VARIANT): sign-off exit status $$result"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	$(MAKE) final-checks || status=1; \
@@ -96,39 +140,41 @@ signoff-srp_tile: layout-srp_tile
 signoff-srp_cond: layout-srp_cond
 signoff-srp_top: layout-srp_top signoff-srp_tile signoff-srp_cond
 
-signoff-srp_tile signoff-srp_cond signoff-srp_top:
-	@mkdir -p build/checks; level=$(@:signoff-%=%); \
+signoff-srp_tile signoff-srp_cond signoff-srp_top: descriptions
+	@mkdir -p $(BUILD_ROOT)/checks; \
 	for partition in $(if $(filter signoff-srp_top,$@),srp_tile srp_cond); do \
-	  test -f build/signoff/$$partition/report.json || { echo "no whole sign-off run of $$partition"; exit 1; }; \
+	  test -f $(SIGNOFF_DIR)/$$partition$(SIGNOFF_VARIANT)/report.json || { echo "no whole sign-off run of $$partition$(SIGNOFF_VARIANT)"; exit 1; }; \
 	done; \
-	signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/checks/$@.log 2>&1; \
-	echo $$? > build/checks/$@.status; tail -n 2 build/checks/$@.log
+	signoff run signoff/$(@:signoff-%=%).toml$(call signoff_vars,$(@:signoff-%=%)) -j $(SIGNOFF_JOBS) --record > $(BUILD_ROOT)/checks/$@.log 2>&1; \
+	echo $$? > $(BUILD_ROOT)/checks/$@.status; tail -n 2 $(BUILD_ROOT)/checks/$@.log
 
 # Cells and area of each level by unit, from a synthesis that keeps the units apart
 unit-cells:
 	@for level in $(LEVELS); do \
-	  LEVEL=$$level BUILD=build/unit_cells yosys -q -c scripts/unit_cells.tcl || exit 1; \
+	  LEVEL=$$level BUILD=$(BUILD_ROOT)/unit_cells yosys -q -c scripts/unit_cells.tcl || exit 1; \
 	done
 
 # The project's own checks on the final layouts and the sign-off runs'
 # netlists and parasitics. Each runs, and the target fails if any failed.
+# The Tcl checks take the configuration from BUILD_ROOT, SIGNOFF_DIR and
+# SIGNOFF_VARIANT (flow/lanes.mk).
 FINAL_CHECKS = \
-  "$(PYTHON) scripts/checks/four_state.py" \
-  "$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 6_final" \
-  "$(PYTHON) scripts/checks/scan_shift.py srp_cond --stage 6_final" \
-  "$(PYTHON) scripts/checks/scan_shift.py srp_top --stage 6_final" \
-  "LEVEL=srp_tile DATABASE=build/srp_tile/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
-  "LEVEL=srp_cond DATABASE=build/srp_cond/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
-  "LEVEL=srp_top DATABASE=build/srp_top/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
-  "DATABASES='build/srp_tile/6_final.odb build/srp_cond/6_final.odb build/srp_top/6_final.odb' openroad -exit -no_init scripts/checks/floorplan_figures.tcl" \
+  "$(PYTHON) scripts/checks/four_state.py --work $(BUILD_ROOT)/checks/srp_top.four_state$(SIM_DEFINES)" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_tile --stage 6_final --build $(BUILD_ROOT)$(SIM_DEFINES)" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_cond --stage 6_final --build $(BUILD_ROOT)$(SIM_DEFINES)" \
+  "$(PYTHON) scripts/checks/scan_shift.py srp_top --stage 6_final --build $(BUILD_ROOT)$(SIM_DEFINES)" \
+  "LEVEL=srp_tile DATABASE=$(BUILD_ROOT)/srp_tile/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "LEVEL=srp_cond DATABASE=$(BUILD_ROOT)/srp_cond/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "LEVEL=srp_top DATABASE=$(BUILD_ROOT)/srp_top/6_final.odb openroad -exit -no_init scripts/checks/sram_paths.tcl" \
+  "DATABASES='$(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/6_final.odb)' openroad -exit -no_init scripts/checks/floorplan_figures.tcl" \
   "LEVEL=srp_tile openroad -exit -no_init scripts/check_floorplan.tcl" \
   "LEVEL=srp_cond openroad -exit -no_init scripts/check_floorplan.tcl" \
   "LEVEL=srp_top openroad -exit -no_init scripts/check_floorplan.tcl" \
   "sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl" \
   "sta -no_init -no_splash -exit scripts/checks/clock_levels.tcl" \
-  "$(PYTHON) scripts/checks/ir_sum.py"
+  "$(PYTHON) scripts/checks/ir_sum.py --signoff $(SIGNOFF_DIR)$(VARIANT_ARGS)"
 final-checks:
-	@mkdir -p build/checks; failed=""; \
+	@mkdir -p $(BUILD_ROOT)/checks; failed=""; \
 	for command in $(FINAL_CHECKS); do \
 	  echo "== $$command"; \
 	  bash -c "$$command" || failed="$$failed\n  $$command"; \
@@ -142,15 +188,17 @@ STAGE ?= 3_place
 PICTURE_LEVELS = $(if $(filter srp_top,$(LEVEL)),srp_tile srp_cond) $(LEVEL)
 picture:
 	@for level in $(PICTURE_LEVELS); do \
-	  LEVEL=$$level DATABASE=build/$$level/$(STAGE).odb SHAPES=build/$$level/reports/$(STAGE).shapes \
+	  LEVEL=$$level DATABASE=$(BUILD_ROOT)/$$level/$(STAGE).odb SHAPES=$(BUILD_ROOT)/$$level/reports/$(STAGE).shapes \
 	    openroad -exit -no_init scripts/layout_shapes.tcl > /dev/null || exit 1; \
 	done
-	$(PYTHON) scripts/layout_picture.py build/$(LEVEL)/reports/$(STAGE).shapes build/$(LEVEL)/reports/$(STAGE).png \
-	  $(if $(filter srp_top,$(LEVEL)),$(foreach level,srp_tile srp_cond,$(level)=build/$(level)/reports/$(STAGE).shapes))
+	$(PYTHON) scripts/layout_picture.py $(BUILD_ROOT)/$(LEVEL)/reports/$(STAGE).shapes $(BUILD_ROOT)/$(LEVEL)/reports/$(STAGE).png \
+	  $(if $(filter srp_top,$(LEVEL)),$(foreach level,srp_tile srp_cond,$(level)=$(BUILD_ROOT)/$(level)/reports/$(STAGE).shapes))
 
 # Flow stages of one level, for example: make place LEVEL=srp_cond
 synth place:
 	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) $@
 
+# The default configuration's clean empties build/; another removes only
+# its own build folder and sign-off runs.
 clean:
-	rm -rf build/*
+	rm -rf $(if $(SIGNOFF_VARIANT),$(BUILD_ROOT) $(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)$(SIGNOFF_VARIANT)),build/*)

@@ -1,8 +1,10 @@
 # Physical flow of one level: make -f flow/flow.mk LEVEL=srp_tile place
+# (LANES=2 builds the two-lane configuration in build/lanes2/)
 
+include flow/lanes.mk
 LEVEL ?= srp_tile
 THREADS ?= 4
-BUILD ?= build/$(LEVEL)
+BUILD ?= $(BUILD_ROOT)/$(LEVEL)
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the OpenROAD flow scripts, which hold the ASAP7 platform)
 endif
@@ -17,13 +19,13 @@ RTL_FILES ?= $(RTL_$(LEVEL))
 # The top is placed against the views of its partitions, which every stage of
 # the top reads.
 PARTITIONS_srp_top = srp_cond srp_tile
-PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef \
-  $(foreach corner,slow typical fast,build/$(partition)/views/$(partition)_$(corner).lib))
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(LEVEL)),$(BUILD_ROOT)/$(partition)/views/$(partition).lef \
+  $(foreach corner,slow typical fast,$(BUILD_ROOT)/$(partition)/views/$(partition)_$(corner).lib))
 
 # Layout views for the GDS: the kit's technology and cells, every fakeram,
 # and the partitions' abstracts and final GDS
 KIT = $(FLOW_HOME)/platforms/asap7
-PARTITION_LAYOUTS = $(foreach partition,$(PARTITIONS_$(LEVEL)),build/$(partition)/views/$(partition).lef build/$(partition)/6_final.gds)
+PARTITION_LAYOUTS = $(foreach partition,$(PARTITIONS_$(LEVEL)),$(BUILD_ROOT)/$(partition)/views/$(partition).lef $(BUILD_ROOT)/$(partition)/6_final.gds)
 GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(sort $(wildcard $(KIT)/lef/fakeram*.lef)) $(abspath $(filter %.lef,$(PARTITION_LAYOUTS)))
 GDS_FILES = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(filter %.gds,$(PARTITION_LAYOUTS))
@@ -36,7 +38,8 @@ OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
 SDC_FILES = $(wildcard constraints/$(LEVEL)/*.sdc)
 
 STAMPS = $(BUILD)/stamps
-RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)"
+RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) \
+  RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)"
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: synth floorplan pdn place cts route eco finish views partition_views FORCE
@@ -54,10 +57,11 @@ views: $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/v
 
 # A stage is redone when the checksum of its inputs changes. The stamp is
 # rewritten only then, because the checkout is laid anew every session and
-# file dates say nothing.
+# file dates say nothing. The RTL defines of a configuration other than the
+# default count too.
 define stamp
 	@mkdir -p $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/views
-	@{ echo "THREADS=$(THREADS) LEVEL=$(LEVEL)"; md5sum $(2); } > $@.new
+	@{ echo "THREADS=$(THREADS) LEVEL=$(LEVEL)$(if $(RTL_DEFINES), RTL_DEFINES=$(RTL_DEFINES))"; md5sum $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
 
@@ -143,6 +147,6 @@ $(BUILD)/views/$(LEVEL)_%.lib: $(STAMPS)/views.md5
 
 partition_views: FORCE
 	@$(foreach partition,$(PARTITIONS_$(LEVEL)),$(MAKE) --no-print-directory -f flow/flow.mk \
-	  LEVEL=$(partition) BUILD=build/$(partition) RTL_FILES="$(RTL_$(partition))" views finish &&) true
+	  LEVEL=$(partition) BUILD=$(BUILD_ROOT)/$(partition) RTL_FILES="$(RTL_$(partition))" views finish &&) true
 
 FORCE:

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of a placed level (openroad -exit -no_init)
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "srp_tile"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/3_place.odb"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_root/$level/3_place.odb"}]
 source flow/levels/$level.tcl
 
 set problems {}
@@ -30,13 +31,13 @@ set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin
 
 # Starting utilization from synthesis
 set synth_area ""
-set stat [open build/$level/reports/synth_stat.txt]
+set stat [open $build_root/$level/reports/synth_stat.txt]
 foreach line [split [read $stat] "\n"] {
   regexp {Chip area for module '\\?[^']*': ([0-9.]+)} $line -> synth_area
 }
 close $stat
 if {$synth_area eq ""} {
-  problem "no synthesized area in build/$level/reports/synth_stat.txt"
+  problem "no synthesized area in $build_root/$level/reports/synth_stat.txt"
 } else {
   set macro_area 0.0
   foreach inst [$block getInsts] {

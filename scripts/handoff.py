@@ -51,10 +51,10 @@ def constraint_files(level):
     return [folder / name for name in dict.fromkeys(names)]
 
 
-def views(level, layouts, signoff):
+def views(level, layouts, signoff, variant):
     """(delivered name, source) of every view of a level."""
     build = Path(layouts) / level
-    run = Path(signoff) / level
+    run = Path(signoff) / f"{level}{variant}"
     files = []
     if level == "srp_top":
         files.append((f"{level}.gds", build / "6_final.gds"))
@@ -69,7 +69,7 @@ def views(level, layouts, signoff):
     return files
 
 
-def check_views_current(level, layouts, problems):
+def check_views_current(level, layouts, build_root, problems):
     """The views must be written from the present inputs of the flow's views stage."""
     build = Path(layouts) / level
     stamp = build / "stamps" / "views.md5"
@@ -78,7 +78,7 @@ def check_views_current(level, layouts, problems):
         return
     for line in stamp.read_text().splitlines()[1:]:
         checksum, _, name = line.partition("  ")
-        path = Path(layouts) / name[len("build/"):] if name.startswith("build/") else Path(name)
+        path = Path(layouts) / name[len(build_root) + 1:] if name.startswith(f"{build_root}/") else Path(name)
         if not path.is_file():
             problems.append(f"{path}, an input of the views of {level}, is missing")
         elif digest(path) != checksum:
@@ -89,9 +89,9 @@ def check_views_current(level, layouts, problems):
             problems.append(f"{view} is older than its inputs")
 
 
-def check_signed_run(level, layouts, signoff, problems):
+def check_signed_run(level, layouts, build_root, signoff, variant, problems):
     """The sign-off run whose netlist and parasitics are delivered must have read these layouts and views."""
-    report_path = Path(signoff) / level / "report.json"
+    report_path = Path(signoff) / f"{level}{variant}" / "report.json"
     if not report_path.is_file():
         problems.append(f"{report_path} missing, so the sign-off run of {level} did not finish")
         return "none"
@@ -105,7 +105,7 @@ def check_signed_run(level, layouts, signoff, problems):
             judged += [f"{partition}/views/{partition}.lef"]
             judged += [f"{partition}/views/{partition}_{corner}.lib" for corner in CORNERS.values()]
     for name in judged:
-        key = f"build/{name}"
+        key = f"{build_root}/{name}"
         if key not in inputs:
             problems.append(f"{report_path} does not list {key} among its inputs")
         elif inputs[key] != digest(Path(layouts) / name, "sha256"):
@@ -115,7 +115,7 @@ def check_signed_run(level, layouts, signoff, problems):
 
 def deliver(arguments):
     out = Path(arguments.out)
-    files = {level: views(level, arguments.layouts, arguments.signoff) for level in LEVELS}
+    files = {level: views(level, arguments.layouts, arguments.signoff, arguments.variant) for level in LEVELS}
 
     missing = [str(source) for level in LEVELS for _, source in files[level] if not Path(source).is_file()]
     for source in missing:
@@ -126,8 +126,9 @@ def deliver(arguments):
     problems = []
     verdicts = {}
     for level in LEVELS:
-        check_views_current(level, arguments.layouts, problems)
-        verdicts[level] = check_signed_run(level, arguments.layouts, arguments.signoff, problems)
+        check_views_current(level, arguments.layouts, arguments.build_root, problems)
+        verdicts[level] = check_signed_run(level, arguments.layouts, arguments.build_root, arguments.signoff,
+                                           arguments.variant, problems)
     for problem in problems:
         print(f"handoff: {problem}")
     if problems:
@@ -148,7 +149,7 @@ def deliver(arguments):
     (staging / "MANIFEST.md5").write_text("\n".join(manifest) + "\n")
     (staging / "SOURCES").write_text("\n".join(sources) + "\n")
     record = [f"run {arguments.run or 'not named'}"]
-    record += [f"sign-off {level} {verdicts[level]}" for level in LEVELS]
+    record += [f"sign-off {level}{arguments.variant} {verdicts[level]}" for level in LEVELS]
     (staging / "RECORD").write_text("\n".join(record) + "\n")
     shutil.rmtree(out, ignore_errors=True)
     staging.rename(out)
@@ -169,7 +170,7 @@ def check(arguments):
     problems = []
     for level in LEVELS:
         for part, pattern in FLAT_INPUTS.items():
-            source = Path(arguments.signoff) / level / part
+            source = Path(arguments.signoff) / f"{level}{arguments.variant}" / part
             name = f"{level}/{pattern.format(level=level)}"
             if name not in delivered:
                 problems.append(f"{name} was not delivered")
@@ -221,12 +222,18 @@ def clocks(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=["deliver", "check", "clocks"])
-    parser.add_argument("--layouts", default="build", help="folder of the levels' flow results")
+    parser.add_argument("--build-root", default="build",
+                        help="build folder of the configuration, as the flow and sign-off name it (build, build/lanes2)")
+    parser.add_argument("--layouts", help="folder of the levels' flow results (default: the build folder)")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the whole sign-off runs")
-    parser.add_argument("--out", default="build/handoff", help="hand-off folder")
+    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes2")
+    parser.add_argument("--out", help="hand-off folder (default: handoff in the build folder)")
     parser.add_argument("--run", default="", help="run that made the layouts, such as R4")
     parser.add_argument("--table", default="doc/insertion_delays.inc", help="insertion delay table")
     arguments = parser.parse_args()
+    arguments.build_root = arguments.build_root.rstrip("/")
+    arguments.layouts = arguments.layouts or arguments.build_root
+    arguments.out = arguments.out or f"{arguments.build_root}/handoff"
     {"deliver": deliver, "check": check, "clocks": clocks}[arguments.action](arguments)
 
 

@@ -1,7 +1,8 @@
 # Outline, cells, macros, blockages and pins of a level, for layout_picture.py
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "srp_tile"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/3_place.odb"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_root/$level/3_place.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]

@@ -11,9 +11,10 @@ if {![info exists ::env(RUN)] || $::env(RUN) eq ""} {
 set run $::env(RUN)
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "doc/pin_order.rst"}]
 set levels {srp_top srp_cond srp_tile}
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set databases {}
 foreach level $levels {
-  dict set databases $level build/$level/6_final.odb
+  dict set databases $level $build_root/$level/6_final.odb
 }
 if {[info exists ::env(DATABASES)]} {
   foreach entry $::env(DATABASES) {

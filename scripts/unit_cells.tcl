@@ -3,7 +3,8 @@
 yosys -import
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "srp_tile"}]
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/unit_cells"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$build_root/unit_cells"}]
 file mkdir $build
 source flow/scripts/kit.tcl
 source flow/levels/$level.tcl
@@ -52,7 +53,14 @@ set blackbox_args {}
 foreach module $synth_blackboxes {
   lappend blackbox_args --blackboxed-module $module
 }
-read_slang --keep-hierarchy --top $level {*}$blackbox_args {*}$rtl_files
+# The defines of a configuration other than the default, such as SRP_LANES=2
+set define_args {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_args -D $define
+  }
+}
+read_slang --keep-hierarchy --top $level {*}$blackbox_args {*}$define_args {*}$rtl_files
 hierarchy -check -top $level
 
 # Only the unit instances stay apart, and everything inside a unit is

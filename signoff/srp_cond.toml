@@ -1,10 +1,19 @@
 include = "signoff/srp_cond.limits.toml"
+name = "srp_cond$variant"
+design = "$design"
+
+# The default configuration. make LANES=2 gives the two-lane one, named
+# srp_cond-lanes2, with -D variant=-lanes2 -D build=build/lanes2
+# -D design=build/lanes2/designs/srp_cond.json (the copy that defines SRP_LANES=2).
+[vars]
+variant = ""
+build = "build"
 design = "designs/srp_cond.json"
 
 [files]
-synth = "build/srp_cond/1_synth.v"
-odb = "build/srp_cond/6_final.odb"
-gds = "build/srp_cond/6_final.gds"
+synth = "$build/srp_cond/1_synth.v"
+odb = "$build/srp_cond/6_final.odb"
+gds = "$build/srp_cond/6_final.gds"
 
 [[mode]]
 name = "func"

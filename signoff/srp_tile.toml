@@ -1,10 +1,19 @@
 include = "signoff/srp_tile.limits.toml"
+name = "srp_tile$variant"
+design = "$design"
+
+# The default configuration. make LANES=2 gives the two-lane one, named
+# srp_tile-lanes2, with -D variant=-lanes2 -D build=build/lanes2
+# -D design=build/lanes2/designs/srp_tile.json (the copy that defines SRP_LANES=2).
+[vars]
+variant = ""
+build = "build"
 design = "designs/srp_tile.json"
 
 [files]
-synth = "build/srp_tile/1_synth.v"
-odb = "build/srp_tile/6_final.odb"
-gds = "build/srp_tile/6_final.gds"
+synth = "$build/srp_tile/1_synth.v"
+odb = "$build/srp_tile/6_final.odb"
+gds = "$build/srp_tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,19 @@
 include = "signoff/srp_top.limits.toml"
+name = "srp_top$variant"
+design = "$design"
+
+# The default configuration. make LANES=2 gives the two-lane one, named
+# srp_top-lanes2, with -D variant=-lanes2 -D build=build/lanes2
+# -D design=build/lanes2/design.json (the copy that defines SRP_LANES=2).
+[vars]
+variant = ""
+build = "build"
 design = "design.json"
 
 [files]
-synth = "build/srp_top/1_synth.v"
-odb = "build/srp_top/6_final.odb"
-gds = "build/srp_top/6_final.gds"
+synth = "$build/srp_top/1_synth.v"
+odb = "$build/srp_top/6_final.odb"
+gds = "$build/srp_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,15 +33,17 @@ model = ["tb/models/fakeram7_256x32.sv", "tb/models/srp_fakeram_model.sv"]
 
 [[macro]]
 name = "srp_cond"
-lef = "build/srp_cond/views/srp_cond.lef"
-gds = "build/srp_cond/6_final.gds"
-lib = { slow = "build/srp_cond/views/srp_cond_slow.lib", fast = "build/srp_cond/views/srp_cond_fast.lib", typical = "build/srp_cond/views/srp_cond_typical.lib" }
+lef = "$build/srp_cond/views/srp_cond.lef"
+gds = "$build/srp_cond/6_final.gds"
+lib = { slow = "$build/srp_cond/views/srp_cond_slow.lib", fast = "$build/srp_cond/views/srp_cond_fast.lib", typical = "$build/srp_cond/views/srp_cond_typical.lib" }
+report = "build/signoff/srp_cond$variant/report.json"
 
 [[macro]]
 name = "srp_tile"
-lef = "build/srp_tile/views/srp_tile.lef"
-gds = "build/srp_tile/6_final.gds"
-lib = { slow = "build/srp_tile/views/srp_tile_slow.lib", fast = "build/srp_tile/views/srp_tile_fast.lib", typical = "build/srp_tile/views/srp_tile_typical.lib" }
+lef = "$build/srp_tile/views/srp_tile.lef"
+gds = "$build/srp_tile/6_final.gds"
+lib = { slow = "$build/srp_tile/views/srp_tile_slow.lib", fast = "$build/srp_tile/views/srp_tile_fast.lib", typical = "$build/srp_tile/views/srp_tile_typical.lib" }
+report = "build/signoff/srp_tile$variant/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

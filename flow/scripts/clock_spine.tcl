@@ -31,7 +31,8 @@ set partition_south [expr {double([$first yMin]) / $units}]
 # be their latest. The views stage keeps the mean clock arrival at the port
 # registers in a comment on the clk pin of each timing view.
 proc port_register_insertion {partition corner_name} {
-  set view build/$partition/views/${partition}_$corner_name.lib
+  global build_root
+  set view $build_root/$partition/views/${partition}_$corner_name.lib
   if {![regexp {port_register_mean ([-0-9.]+)} [exec cat $view] -> insertion]} {
     error "$view gives no port_register_mean"
   }

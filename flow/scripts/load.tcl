@@ -3,6 +3,7 @@
 source flow/scripts/kit.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
+set build_root $::env(BUILD_ROOT)
 source flow/levels/$level.tcl
 set_thread_count $::env(THREADS)
 
@@ -38,12 +39,12 @@ foreach corner_name $corners {
     read_liberty {*}$corner_args $lib_dir/$macro.lib
   }
   foreach partition $partitions {
-    read_liberty {*}$corner_args build/$partition/views/${partition}_$corner_name.lib
+    read_liberty {*}$corner_args $build_root/$partition/views/${partition}_$corner_name.lib
   }
 }
 
 proc load_views {} {
-  global tech_lef cell_lefs platform_dir macro_cells partitions
+  global tech_lef cell_lefs platform_dir macro_cells partitions build_root
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -52,7 +53,7 @@ proc load_views {} {
     read_lef $platform_dir/lef/$macro.lef
   }
   foreach partition $partitions {
-    read_lef build/$partition/views/$partition.lef
+    read_lef $build_root/$partition/views/$partition.lef
   }
 }
 

@@ -17,12 +17,18 @@ foreach lib [lsort [glob $lib_dir/fakeram*.lib]] {
   read_liberty -lib $lib
 }
 
-# RTL
+# RTL, with the defines of a configuration other than the default, such as
+# SRP_LANES=2
 set blackbox_args {}
 foreach module $synth_blackboxes {
   lappend blackbox_args --blackboxed-module $module
 }
-read_slang --top $level {*}$blackbox_args {*}$::env(RTL_FILES)
+set define_args {}
+foreach define $::env(RTL_DEFINES) {
+  lappend define_args -D $define
+  log "RTL define: $define"
+}
+read_slang --top $level {*}$blackbox_args {*}$define_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
 # slang hands the local parameters of a black box to its instance, and the

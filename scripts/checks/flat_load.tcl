@@ -6,7 +6,12 @@ source flow/scripts/kit.tcl
 # (1111), and the memories' one view read for each corner (1140).
 suppress_msg 1212 1111 1140
 
+# The configuration: the sign-off runs are SIGNOFF_DIR/<level><SIGNOFF_VARIANT>
+# (srp_top, or srp_top-lanes2 for LANES=2), and the merged parasitics go to
+# BUILD_ROOT/checks.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+set variant [expr {[info exists ::env(SIGNOFF_VARIANT)] ? $::env(SIGNOFF_VARIANT) : ""}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set flat_levels {srp_tile srp_cond srp_top}
 set partition_instances {srp_cond {u_cond} srp_tile {u_tile0 u_tile1 u_tile2 u_tile3}}
 set flat_corners {slow SS fast FF}
@@ -20,11 +25,11 @@ proc flat_fail {text} {
 
 # Every level's final netlist and SPEF, as the sign-off runs leave them
 proc flat_inputs {} {
-  global signoff_dir flat_levels flat_corners
+  global signoff_dir variant flat_levels flat_corners
   foreach level $flat_levels {
-    set files [list $signoff_dir/$level/layout/final.v]
+    set files [list $signoff_dir/$level$variant/layout/final.v]
     foreach {corner tag} $flat_corners {
-      lappend files $signoff_dir/$level/parasitics/$tag.spef
+      lappend files $signoff_dir/$level$variant/parasitics/$tag.spef
     }
     foreach file $files {
       if {![file exists $file]} {
@@ -37,14 +42,14 @@ proc flat_inputs {} {
 # One SPEF a corner for the whole hierarchy, merged from every level's, since
 # each read_spef -path would replace the one before
 proc flat_parasitics {corner_tag} {
-  global signoff_dir partition_instances
-  set merged build/checks/flat/$corner_tag.spef
-  set sources [list $signoff_dir/srp_top/parasitics/$corner_tag.spef]
+  global signoff_dir variant build_root partition_instances
+  set merged $build_root/checks/flat/$corner_tag.spef
+  set sources [list $signoff_dir/srp_top$variant/parasitics/$corner_tag.spef]
   set pairs {}
   dict for {level instances} $partition_instances {
     foreach instance $instances {
-      lappend sources $signoff_dir/$level/parasitics/$corner_tag.spef
-      lappend pairs $instance=$signoff_dir/$level/parasitics/$corner_tag.spef
+      lappend sources $signoff_dir/$level$variant/parasitics/$corner_tag.spef
+      lappend pairs $instance=$signoff_dir/$level$variant/parasitics/$corner_tag.spef
     }
   }
   set stale [expr {![file exists $merged]}]
@@ -86,7 +91,7 @@ proc check_annotation {} {
 }
 
 proc flat_load {mode} {
-  global signoff_dir flat_levels partition_instances flat_corners memory_libs lib_dir
+  global signoff_dir variant flat_levels partition_instances flat_corners memory_libs lib_dir
   flat_inputs
 
   # Views of both corners. The memories have only a typical view.
@@ -101,7 +106,7 @@ proc flat_load {mode} {
   }
 
   foreach level $flat_levels {
-    read_verilog $signoff_dir/$level/layout/final.v
+    read_verilog $signoff_dir/$level$variant/layout/final.v
   }
   link_design srp_top
 

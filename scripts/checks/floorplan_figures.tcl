@@ -2,6 +2,7 @@
 
 set slvt_limit 28.0
 set levels {srp_tile srp_cond srp_top}
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 
 proc fail {text} {
   puts "floorplan figures: FAIL $text"
@@ -16,8 +17,8 @@ if {[info exists ::env(DATABASES)]} {
   foreach level $levels {
     set found ""
     foreach stage {6_final 5_route 4_cts 3_place} {
-      if {[file exists build/$level/$stage.odb]} {
-        set found build/$level/$stage.odb
+      if {[file exists $build_root/$level/$stage.odb]} {
+        set found $build_root/$level/$stage.odb
         break
       }
     }

@@ -57,6 +57,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="project root holding design.json, rtl/ and tb/models")
     parser.add_argument("--work", default="build/checks/srp_top.four_state", help="folder for the copies and logs")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="RTL define of the configuration, such as SRP_LANES=2")
     arguments = parser.parse_args()
 
     root = Path(arguments.root)
@@ -79,6 +81,7 @@ def main():
     # and srp_tile), so they are dropped. Immediate assertions stay.
     simulation = work / "four_state.vvp"
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "four_state_tb",
+               *(f"-D{define}" for define in arguments.define),
                "-o", str(simulation), str(BENCH), *map(str, sources), *map(str, models)]
     compiled = run(command)
     (work / "compile.log").write_text(compiled.stdout + compiled.stderr)

@@ -15,8 +15,8 @@ def fail(message):
     sys.exit(1)
 
 
-def drop(signoff, level):
-    path = Path(signoff) / level / "report.json"
+def drop(signoff, level, variant):
+    path = Path(signoff) / f"{level}{variant}" / "report.json"
     if not path.is_file():
         fail(f"{path} not built yet")
     report = json.loads(path.read_text())
@@ -31,15 +31,16 @@ def drop(signoff, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes2")
     arguments = parser.parse_args()
 
     # Each level's figure is its worst rail. A partition's cells see the
     # top's drop at its pins plus their own, so the sum bounds every rail.
-    top = drop(arguments.signoff, "srp_top")
+    top = drop(arguments.signoff, "srp_top", arguments.variant)
     problems = []
     print(f"{'partition':10} {'top %':>7} {'own %':>7} {'sum %':>7}")
     for partition in PARTITIONS:
-        own = drop(arguments.signoff, partition)
+        own = drop(arguments.signoff, partition, arguments.variant)
         total = top + own
         print(f"{partition:10} {top:7.2f} {own:7.2f} {total:7.2f}")
         if total > LIMIT_PCT:

@@ -163,18 +163,22 @@ def main():
     parser.add_argument("--stage", default="3_place", help="database stage, for example 6_final")
     parser.add_argument("--database", help="database of the level, instead of the stage's")
     parser.add_argument("--work", help="folder for netlists, bench and logs")
+    parser.add_argument("--build", default="build", help="build folder of the configuration, such as build/lanes2")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="define of the configuration, such as SRP_LANES=2")
     arguments = parser.parse_args()
 
     level = arguments.level
-    work = Path(arguments.work or f"build/checks/{level}.scan_shift")
+    build = Path(arguments.build)
+    work = Path(arguments.work or build / "checks" / f"{level}.scan_shift")
     work.mkdir(parents=True, exist_ok=True)
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set, so the ASAP7 Liberty cannot be found")
 
     # Netlists, the partitions' own under the top
-    databases = {level: arguments.database or f"build/{level}/{arguments.stage}.odb"}
+    databases = {level: arguments.database or str(build / level / f"{arguments.stage}.odb")}
     for partition in PARTITIONS.get(level, []):
-        databases[partition] = f"build/{partition}/{arguments.stage}.odb"
+        databases[partition] = str(build / partition / f"{arguments.stage}.odb")
     write_script = work / "write_netlist.tcl"
     write_script.write_text(WRITE_NETLIST)
     netlists = []
@@ -216,7 +220,8 @@ def main():
 
     # Simulation
     simulation = work / "scan_shift.vvp"
-    run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(simulation), str(bench),
+    run(["iverilog", "-g2012", "-s", "scan_shift_tb", *(f"-D{define}" for define in arguments.define),
+         "-o", str(simulation), str(bench),
          *map(str, netlists), str(models), str(clock_gates), *sorted(map(str, Path("tb/models").glob("*.sv")))],
         work / "compile.log")
     run(["vvp", "-n", str(simulation)], work / "simulation.log")

@@ -1,6 +1,9 @@
 # Setup slack of the functional SRAM paths of a level (openroad -exit -no_init)
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "srp_tile"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+set variant [expr {[info exists ::env(SIGNOFF_VARIANT)] ? $::env(SIGNOFF_VARIANT) : ""}]
 set slack_min 50.0
 
 proc fail {text} {
@@ -16,8 +19,8 @@ if {[info exists ::env(DATABASE)]} {
 } else {
   set database ""
   foreach stage {6_final 4_cts 3_place} {
-    if {[file exists build/$level/$stage.odb]} {
-      set database build/$level/$stage.odb
+    if {[file exists $build_root/$level/$stage.odb]} {
+      set database $build_root/$level/$stage.odb
       break
     }
   }
@@ -26,7 +29,7 @@ if {$database eq "" || ![file exists $database]} {
   fail "no database of $level: not built yet"
 }
 set final [string match 6_final* [file tail $database]]
-set spef build/signoff/$level/parasitics/SS.spef
+set spef $signoff_dir/$level$variant/parasitics/SS.spef
 if {$final && ![file exists $spef]} {
   fail "$spef not built yet: run sign-off on $level first"
 }
@@ -38,7 +41,8 @@ if {![file exists $sdc]} {
 
 # Views of the slow corner, as the flow reads them
 set ::env(LEVEL) $level
-set ::env(BUILD) build/$level
+set ::env(BUILD) $build_root/$level
+set ::env(BUILD_ROOT) $build_root
 set ::env(CORNER) slow
 if {![info exists ::env(THREADS)]} {
   set ::env(THREADS) 4
