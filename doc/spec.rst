@@ -682,10 +682,13 @@ generators grow with ``LANES``.
 
 Two lanes halve both units. By the four-lane split below they take 6,920
 cells (864.4 um2) of lanes and 4,708 cells (549.7 um2) of generators out of
-each tile, which leaves about 25,700 cells (3,686 um2) a tile and puts the
-block near 129,000 cells. The two-lane sizes in the next section are that
-estimate until the first two-lane synthesis, whose figures then replace it
-here once.
+each tile. The first two-lane synthesis (run R15) confirms it: 26,068 cells
+(3,686.8 um2) a tile, 21,171 (2,946.7 um2) for the conditioner, whose
+steering schedule gains a bit, and 5,651 (732.3 um2) for the top's own
+logic, so 131,094 cells in all with the four tiles. That is 4% above the
+requirements' estimate of about 126,000, and with the lane count the only
+size that the design leaves free, the planned size of the two-lane block is
+this synthesis.
 
 The table splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
 which synthesizes a level as the flow does (same Liberty at SS, dont-use
@@ -866,14 +869,42 @@ The band is 5.832 um tall (21.6 rows), so that the partitions stand on the
 height: a band of 17 rows, which its cells alone would allow, made global
 placement diverge.
 
-At two lanes the estimate above gives a tile core of about 9,790 um2 and a
-conditioner core of 11,040 um2 at 52%. The top's west region needs about
-400 um2 (206 um2 of cells in R4) and the east region about 1,660 um2
-(510 um2 of cells and the 351 um2 power map). With channels of about 6 um
-and the east channel of about 7.5 um the die comes out near 402 x 161 um
-(about 65,000 um2), with partition cores about 150 um tall, a tile core about
-66 um wide, a west region about 2.7 um wide and an east region about 11 um
-wide. These widths are computed again from the first two-lane synthesis.
+The flow works the outline out from the synthesized netlists and the
+partitions' abstracts (``flow/scripts/floorplan.tcl`` and the top's level
+file). Only the partitions' row count is set by hand, for each lane count in
+``flow/levels/outline.tcl``: it is the smallest for which the five channels
+west of the east region come out at least 6 um wide. At two lanes the
+synthesis above gives these sizes.
+
+.. list-table:: Two-lane outline (synthesis of run R15)
+   :header-rows: 1
+
+   * - Region
+     - Cells and macros (um2)
+     - Core (um)
+     - Die (um)
+   * - ``srp_tile``
+     - 3,686.8 + 1,404.5
+     - 65.016 x 150.66 (1,204 sites, 558 rows)
+     - 67.176 x 152.82
+   * - ``srp_cond``
+     - 2,946.7 + 4 x 702.2
+     - 73.494 x 150.66 (1,361 sites, 558 rows)
+     - 75.654 x 152.82
+   * - top regions
+     - 732.3 + 351.1 (power map)
+     - 13.633 wide over 152.82 um: east 8.37, west 5.26
+     -
+   * - top
+     - the above, the channels and the band
+     - 588 rows, 7,410 sites
+     - 402.30 x 160.92 (64,738 um2)
+
+The channels then come out at about 6.4 um, and 10.29 um beside the east
+region, which takes the power map's keep-out. With 556 rows they would be
+5.9 um. The conditioner's four macros no longer fit three in a column above
+its east pins in a 150 um core, so bank 0's even macro stands on the south
+edge (see below).
 
 .. list-table:: Four-lane outline (release 1.1, run R14)
    :header-rows: 1
@@ -926,9 +957,13 @@ its pin. In run R6 the farthest stood 5.7 um from its pin in the tile and
 Each macro stands flush with an edge of its core, its pins (all on its west
 edge, on M4) facing the logic that uses them, with a 10 um halo on the pin
 side. The tile's delay table stands in the north-east corner, so the phasor
-generators pack against its read-data pins. The conditioner's four macros
-stand two and two in the north-east, both columns facing west with a 14 um
-channel between them for the halo and the collars. The power map stands in
+generators pack against its read-data pins. The conditioner's bank 1 stands
+along the north edge, its odd macro in the north-east corner and its even
+macro west of it across a 14 um channel for the corner column's keep-out
+and the collars. Bank 0's odd macro stands below the corner on the east
+edge and its even macro on the south edge below bank 1's even one, so
+every macro lies on an edge and the east edge stays clear above the east
+pins. The power map stands in
 the north-east corner of the top's east region. The peak search, the divider
 and the report formatter then fill the region below it, next to tile 3's
 power return pins at the foot of its east edge and to the report pins. With

@@ -33,7 +33,7 @@ GDS_FILES = $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121
 # The top's clock spine is its own, so the partitions' trees do not depend on it.
 CLOCK_FILES = flow/scripts/clock.tcl $(if $(PARTITIONS_$(LEVEL)),flow/scripts/clock_spine.tcl,flow/scripts/clock_tree.tcl)
 
-LEVEL_FILES = flow/levels/$(LEVEL).tcl flow/scripts/kit.tcl
+LEVEL_FILES = flow/levels/$(LEVEL).tcl flow/levels/outline.tcl flow/scripts/kit.tcl
 OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
 SDC_FILES = $(wildcard constraints/$(LEVEL)/*.sdc)
 

@@ -47,13 +47,30 @@ if {$synth_area eq ""} {
     }
   }
   if {$level eq "srp_top"} {
-    # The top's own regions lie west of the conditioner and east of tile 3,
-    # each less its channel, over the height of the partitions.
+    # The top's own regions are the rows west of the conditioner and east of
+    # tile 3, at a quarter of the partitions' height, where neither the
+    # channels' blockages nor the power map cut them.
     set first [[$block findInst [lindex $partition_order 0]] getBBox]
     set last [[$block findInst [lindex $partition_order end]] getBBox]
     set height [expr {([$first yMax] - [$first yMin]) / $units}]
-    set west_width [expr {([$first xMin] - [$core xMin]) / $units - $channel}]
-    set east_width [expr {([$core xMax] - [$last xMax]) / $units - $channel}]
+    set probe_y [expr {[$first yMin] + ([$first yMax] - [$first yMin]) / 4}]
+    set west_width 0.0
+    set east_width 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] > $probe_y || [$row_box yMax] <= $probe_y} {
+        continue
+      }
+      if {[$row_box xMax] <= [$first xMin]} {
+        set west_width [expr {max($west_width, ([$row_box xMax] - [$core xMin]) / $units)}]
+      }
+      if {[$row_box xMin] >= [$last xMax]} {
+        set east_width [expr {max($east_width, ([$core xMax] - [$row_box xMin]) / $units)}]
+      }
+    }
+    set west_channel [expr {([$first xMin] - [$core xMin]) / $units - $west_width}]
+    set east_channel [expr {([$core xMax] - [$last xMax]) / $units - $east_width}]
+    puts [format "top regions: west %.3f um, east %.3f um wide" $west_width $east_width]
     set partitions_area 0.0
     foreach name $partition_order {
       set master [[$block findInst $name] getMaster]
@@ -69,12 +86,15 @@ if {$synth_area eq ""} {
   }
 }
 
-# Outline of the top: 5:2, long side west to east
+# Outline of the top: 5:2, long side west to east, as exactly as the site
+# grid allows
 if {$level eq "srp_top"} {
-  set ratio [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]
-  puts [format "die aspect ratio: %.3f" $ratio]
-  if {abs($ratio - 2.5) > 0.025} {
-    problem [format "die aspect ratio %.3f, planned 5:2" $ratio]
+  set site [expr {[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set die_width [expr {[$die xMax] - [$die xMin]}]
+  set die_height [expr {[$die yMax] - [$die yMin]}]
+  puts [format "die aspect ratio: %.4f" [expr {double($die_width) / $die_height}]]
+  if {abs($die_width - 2.5 * $die_height) > $site / 2.0} {
+    problem [format "die %.3f x %.3f um is not 5:2 to the site grid" [expr {$die_width / $units}] [expr {$die_height / $units}]]
   }
 }
 
@@ -113,8 +133,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Channels between partitions
+# Channels between partitions, and between the partitions and the regions
 if {$level eq "srp_top"} {
+  foreach {side width} [list west $west_channel east $east_channel] {
+    puts [format "channel beside the %s region: %.3f um" $side $width]
+    if {$width <= 0 || $width > $channel_max_um} {
+      problem [format "channel beside the %s region is %.3f um" $side $width]
+    }
+  }
   set previous ""
   foreach name $partition_order {
     set box [[$block findInst $name] getBBox]

@@ -14,23 +14,23 @@ set scan_chains 2
 set scan_exclude {}
 
 # Floorplan
-# The core holds 52% of cells and macros: (2,899.3 um2 of cells + 4 x 702.2 um2
-# of fakeram_256x64) / 0.52 = 10,977 um2. With the tile's 612 rows (165.24 um)
-# this is 66.43 um wide, rounded up to 1,231 sites (66.474 um).
-set core_rows 612
-set core_sites 1231
+# The core has the common partition rows and is as wide as 52% of its cells
+# and macros need (floorplan.tcl).
+source flow/levels/outline.tcl
+set core_rows $partition_rows
 set core_margin 1.08
 
-# Four macros of 42 um do not fit in one column of a 165 um core, and every
-# macro must lie on an edge of the core. Three stand in a column at the east
-# edge, from the north-east corner down to 38 um, above the east pins. The
-# fourth stands at the north edge west of them, across a channel that takes
-# the east column's 10 um halo and 4 um of collar logic. Every macro faces
-# west. Bank 1 lies along the north edge and bank 0 below it in the column.
-# Stacked macros stand 1.152 um apart, because a wire to the lowest read pin
-# of one otherwise breaks the M4 spacing to the one below. The gap is two
-# steps of 0.576 um, the common track pitch, so that the pins stay on their
-# M4 tracks, which the router needs.
+# Every macro must stand on an edge of the core and face west. Bank 1 takes
+# the north edge, its odd macro in the north-east corner and its even macro
+# west of it across a channel that holds the corner column's 10 um keep-out
+# and 4 um of collar logic. Bank 0's odd macro stands below the corner on
+# the east edge, and its even macro on the south edge under bank 1's even
+# one. A third macro in the east column would reach down to the east pins in
+# a core of 150 um, which the two-lane outline gives. Stacked macros stand
+# 1.152 um apart, because a wire to the lowest read pin of one otherwise
+# breaks the M4 spacing to the one below. The gap is two steps of 0.576 um,
+# the common track pitch, so that the pins stay on their M4 tracks, which
+# the router needs.
 set macro_channel 14
 set macro_gap 1.152
 proc place_level_macros {block} {
@@ -43,11 +43,12 @@ proc place_level_macros {block} {
   set east [expr {[$core xMax] - $width}]
   set west [expr {$east - round($macro_channel * $units) - $width}]
   set north [expr {[$core yMax] - [$master getHeight]}]
+  set south [$core yMin]
   foreach {name x y} [list \
       u_ram_b1e.g_ram.u_macro $west $north \
       u_ram_b1o.g_ram.u_macro $east $north \
-      u_ram_b0e.g_ram.u_macro $east [expr {$north - $step}] \
-      u_ram_b0o.g_ram.u_macro $east [expr {$north - 2 * $step}]] {
+      u_ram_b0o.g_ram.u_macro $east [expr {$north - $step}] \
+      u_ram_b0e.g_ram.u_macro $west $south] {
     place_macro -macro_name $name -orientation R0 -exact \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     keep_pin_side_clear $block [$block findInst $name]

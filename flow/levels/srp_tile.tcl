@@ -16,12 +16,10 @@ set scan_chains 3
 set scan_exclude {}
 
 # Floorplan
-# The core holds 52% of cells and macro: (5,087.5 um2 of cells + 1,404.5 um2
-# of fakeram_256x128) / 0.52 = 12,485 um2. Both partitions have 612 rows
-# (165.24 um), the height at which the top's die comes out 5:2. The tile is
-# then 75.56 um wide, rounded up to 1,400 sites (75.600 um).
-set core_rows 612
-set core_sites 1400
+# The core has the common partition rows and is as wide as 52% of its cells
+# and macros need (floorplan.tcl).
+source flow/levels/outline.tcl
+set core_rows $partition_rows
 set core_margin 1.08
 
 # The delay table stands in the north-east corner with its pins facing west,

@@ -17,54 +17,86 @@ set scan_exclude {u_reset.u_sync.*}
 
 # Floorplan
 # The row runs west to east: the west region, the conditioner, the four tiles
-# and the east region, 6 um apart, over a south band. Partitions stand on a
-# 0.576 um grid, the common pitch of the M1 to M7 tracks, so that their pins
-# stay on the top's tracks. Each region is sized to what it holds (R4 final
-# cell areas: west 206 um2, band 145 um2, east 578 um2 besides the power map).
-# In um, from the core edge at 1.08:
-#   west region 4 (its 206 um2 of cells fill 28% of it) and
-#   channel 6, rounded up to the grid: conditioner at 11.520
-#   conditioner 68.634 + 6 = 74.634, rounded up to a step of 74.880
-#   tile 77.760 + 6 = 83.760, rounded up to a step of 84.096
-#   tile 3 ends at 416.448, then the power map's 10 um halo, which covers
-#   the 6 um channel, and the power map of 8.36, to 434.808
-# That is 8,032 sites (433.728 um). The band holds no more than the clock
-# spine, the reset and test registers and the scan repeaters, at about 6% of
-# its rows, but global placement diverged (GPL-0305) in a band of 17 rows.
-# At 21 rows (5.832 um) the partitions stand at 6.912 and end at 174.312,
-# inside 642 rows (173.34 um) that reach 174.42. The die is 435.888 by
-# 175.50 um (76,498 um2), 2.484 to 1.
-set core_rows 642
-set core_sites 8032
+# and the east region, over a south band. The band holds no more than the
+# clock spine, the reset and test registers and the scan repeaters, at about
+# 6% of its rows, but global placement diverged (GPL-0305) in a band of 17
+# rows. At 5.832 um the partitions stand on a 0.576 um grid, the common
+# pitch of the M1 to M7 tracks, so that their pins stay on the top's tracks.
+source flow/levels/outline.tcl
 set core_margin 1.08
 set partition_grid 0.576
 set partition_order {u_cond u_tile0 u_tile1 u_tile2 u_tile3}
-set west_region 4
 set band_height 5.832
-set channel 6
+
+# Outline
+# The core rows take the band and the partitions, rounded up to an even
+# count, so that a die 2.5 times as wide as it is tall falls on the site
+# grid. The two regions hold the top's cells and the power map at the
+# starting utilization over the partitions' height. The east region is as
+# wide as the power map, whose pin-side keep-out then lies in the channel
+# beside tile 3, where the top places no cells, and the west region takes
+# the rest.
+proc top_outline {block own_area} {
+  global core_rows core_sites row_height site_width core_margin band_height start_utilization
+  global partitions west_region east_region
+  set units [$block getDbUnitsPerMicron]
+  set partition_height 0.0
+  set map_width 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $partitions} {
+      set partition_height [expr {max($partition_height, double([$master getHeight]) / $units)}]
+    } elseif {[$master isBlock]} {
+      set map_width [expr {max($map_width, double([$master getWidth]) / $units)}]
+    }
+  }
+  set core_rows [expr {int(ceil(($band_height + $partition_height) / $row_height - 1e-6))}]
+  incr core_rows [expr {$core_rows % 2}]
+  set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
+  set core_sites [expr {round((2.5 * $die_height - 2 * $core_margin) / $site_width)}]
+  set region_width [expr {$own_area / $start_utilization / $partition_height}]
+  set east_region [expr {ceil($map_width / $site_width - 1e-6) * $site_width}]
+  set west_region [expr {$region_width - $east_region}]
+  puts [format "Regions: west %.3f um, east %.3f um, die %.3f x %.3f um" \
+    $west_region $east_region [expr {$core_sites * $site_width + 2 * $core_margin}] $die_height]
+}
 
 proc place_level_macros {block} {
-  global partition_grid partition_order west_region band_height channel
+  global partition_grid partition_order band_height west_region east_region pin_keepout
   set core [$block getCoreArea]
   set units [$block getDbUnitsPerMicron]
   set grid [expr {round($partition_grid * $units)}]
   set y [expr {[$core yMin] + round($band_height * $units)}]
-  set x [expr {[$core xMin] + round(($west_region + $channel) * $units)}]
-  set x [expr {(($x + $grid - 1) / $grid) * $grid}]
 
-  # Partitions, with plain channels between them
-  set previous [expr {$x - round($channel * $units)}]
+  # Partitions
+  # The channel beside the east region holds the power map's keep-out. The
+  # other five share what the partitions leave, and each partition stands on
+  # the grid point nearest its share.
+  set west_end [expr {[$core xMin] + round($west_region * $units)}]
+  set east_start [expr {[$core xMax] - round($east_region * $units)}]
+  set east_channel [expr {round(($pin_keepout + $partition_grid / 2) * $units)}]
+  set widths 0
+  foreach name $partition_order {
+    incr widths [[[$block findInst $name] getMaster] getWidth]
+  }
+  set channel [expr {double($east_start - $east_channel - $west_end - $widths) / [llength $partition_order]}]
+  puts [format "Channels: %.3f um, %.3f um beside the east region" \
+    [expr {$channel / $units}] [expr {double($east_channel) / $units}]]
+  set x [expr {double($west_end)}]
+  set previous $west_end
   foreach name $partition_order {
     set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set x [expr {$x + $channel}]
+    set placed [expr {round($x / $grid) * $grid}]
     place_macro -macro_name $name -orientation R0 -exact \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    set height [[$inst getMaster] getHeight]
-    keep_clear $block $previous $y $x [expr {$y + $height}]
-    set previous [expr {$x + [[$inst getMaster] getWidth]}]
-    set step [expr {[[$inst getMaster] getWidth] + round($channel * $units)}]
-    set x [expr {$x + (($step + $grid - 1) / $grid) * $grid}]
+      -location [list [expr {double($placed) / $units}] [expr {double($y) / $units}]]
+    set height [$master getHeight]
+    keep_clear $block $previous $y $placed [expr {$y + $height}]
+    set previous [expr {$placed + [$master getWidth]}]
+    set x [expr {$x + [$master getWidth]}]
   }
-  keep_clear $block $previous $y [expr {$previous + round($channel * $units)}] [expr {$y + $height}]
+  keep_clear $block $previous $y $east_start [expr {$y + $height}]
 
   # The power map stands in the north-east corner, facing west. Tile 3's
   # power return pins sit at the foot of its east edge, and with the power
@@ -85,6 +117,15 @@ proc place_level_macros {block} {
   }
 }
 
+proc power_map_south {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+      return [expr {double([[$inst getBBox] yMin]) / [$block getDbUnitsPerMicron]}]
+    }
+  }
+  error "no power map placed"
+}
+
 # Samples and configuration enter west beside the conditioner's pins, and
 # reports leave east below the power map and its halo. The partitions' scan
 # pins sit at the foot of their edges, just above the south band, so the
@@ -95,7 +136,8 @@ proc place_level_pins {block} {
   place_spread_pins $block west {scan_in} 11 24
   place_spread_pins $block west {in_valid in_ready in_config in_data in_channel in_bin in_window} 26 100
   place_spread_pins $block east {scan_out} 11 24
-  place_spread_pins $block east {out_valid out_ready out_data} 26 126
+  set map_south [power_map_south $block]
+  place_spread_pins $block east {out_valid out_ready out_data} 26 [expr {$map_south - 4}]
   place_south_pins $block clk {rst_n test_mode scan_en bist_mode} 21
   check_pins_placed $block
 }

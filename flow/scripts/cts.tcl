@@ -188,6 +188,30 @@ if {[llength $late_memories]} {
   error "memories off their clock lead: $late_memories"
 }
 
+# Flat margin of the top's inputs, now from the tree itself: the partitions'
+# registers arrive at their clock pin's arrival plus their views' mean.
+if {[llength $partitions]} {
+  set own_pins {}
+  set partition_sum 0.0
+  set partition_count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $partitions} {
+      lassign [partition_clock $master] port mean count
+      set pin_arrival [clock_arrival [$inst getName]/clk slow]
+      set partition_sum [expr {$partition_sum + $count * ($pin_arrival + $mean)}]
+      incr partition_count $count
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend own_pins [string map {[ \[ ] \]} [$inst getName]]/CLK
+    }
+  }
+  set own_mean [mean_arrival $own_pins slow]
+  set flat_mean [expr {($partition_sum + [llength $own_pins] * $own_mean) / ([llength $own_pins] + $partition_count)}]
+  puts [format "Flat margin: estimate %.1f ps, with the tree %.1f ps (top %.1f ps, all levels %.1f ps at SS)" \
+    [flat_margin] [expr {$flat_mean - $own_mean}] $own_mean $flat_mean]
+  odb::dbDoubleProperty_create $block flat_margin [expr {max(0.0, $flat_mean - $own_mean)}]
+}
+
 # Budgets against the built tree
 # The SDC is read again, so that the port budgets count from the mean arrival
 # at the registers, which the tree has moved.

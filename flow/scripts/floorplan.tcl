@@ -47,8 +47,25 @@ proc keep_pin_side_clear {block inst} {
 }
 
 # Die, core and rows
+# A partition's core is as wide as its starting utilization needs, and the
+# top works out its own outline from the partitions and its own cells.
 set row_height 0.27
 set site_width 0.054
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set own_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $partitions} {
+    set own_area [expr {$own_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+if {[llength $partitions]} {
+  top_outline $block $own_area
+} else {
+  set core_sites [expr {int(ceil($own_area / $start_utilization / ($core_rows * $row_height) / $site_width))}]
+}
+puts [format "Core: %d rows, %d sites, %.1f um2 of cells and macros" $core_rows $core_sites $own_area]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -60,7 +77,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Macros and pins
 source flow/scripts/pins.tcl
-set block [ord::get_db_block]
 place_level_macros $block
 place_level_pins $block
 

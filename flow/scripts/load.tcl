@@ -57,9 +57,56 @@ proc load_views {} {
   }
 }
 
+# Clock figures that a partition's slow timing view keeps on its clk pin:
+# the mean arrival at its port registers, at all its registers, and their
+# count
+proc partition_clock {partition} {
+  global build_root
+  set view $build_root/$partition/views/${partition}_slow.lib
+  if {![regexp {port_register_mean ([-0-9.]+), register_mean ([-0-9.]+), registers ([0-9]+)} \
+        [exec cat $view] -> port mean count]} {
+    error "$view gives no register arrivals on its clk pin"
+  }
+  return [list $port $mean $count]
+}
+
+# Margin of the top's inputs against flat timing
+# Flat timing counts the top's port budgets from the mean clock arrival at
+# every level's registers, and the top's own sign-off from the top's own.
+# Before the tree we estimate the difference from the partitions' views,
+# with the top's registers level with the partitions' port registers as
+# the spine builds them. The clock tree stage measures it and keeps it in
+# the database for the later stages.
+proc flat_margin {} {
+  global partitions
+  set block [ord::get_db_block]
+  set kept [odb::dbDoubleProperty_find $block flat_margin]
+  if {$kept ne "NULL"} {
+    return [$kept getValue]
+  }
+  set own 0
+  set registers 0
+  set weighted 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $partitions} {
+      lassign [partition_clock $master] port mean count
+      set weighted [expr {$weighted + $count * ($mean - $port)}]
+      incr registers $count
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      incr own
+    }
+  }
+  return [expr {$weighted / ($own + $registers)}]
+}
+
 # Reads the flow SDC and stops on any warning, such as a name that matches nothing.
 proc read_constraints {} {
-  global level
+  global level partitions
+  if {[llength $partitions]} {
+    set ::flat_margin [flat_margin]
+    puts [format "Flat margin of the inputs: %.1f ps" $::flat_margin]
+  }
   utl::teeStringBegin
   read_sdc constraints/$level/flow.sdc
   set messages [utl::teeStringEnd]

@@ -27,6 +27,17 @@ if {$::env(VIEW) eq "lef"} {
   }
   set port_mean [format %.2f [mean_arrival $port_pins default]]
 
+  # Mean arrival and count of all registers, from which the top's flow works
+  # out the reference that flat timing counts the top's budgets from
+  set register_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend register_pins [string map {[ \[ ] \]} [$inst getName]]/CLK
+    }
+  }
+  set register_mean [format %.2f [mean_arrival $register_pins default]]
+
   # The arcs of the model already hold the partition's own clock latency,
   # and OpenSTA applies the clk pin's min and max_clock_tree_path on top of
   # them at the top. At the tile's inputs that took some 200 ps from setup
@@ -43,7 +54,8 @@ if {$::env(VIEW) eq "lef"} {
     }
     lappend delays "${kind}_clock_tree_path $delay"
   }
-  lappend delays "port_register_mean $port_mean"
+  lappend delays "port_register_mean $port_mean" "register_mean $register_mean" \
+    "registers [llength $register_pins]"
   if {![regsub {pin\("clk"\) \{} $text "pin(\"clk\") \{\n      /* insertion delay, rise: [join $delays {, }] */" text]} {
     error "$view has no clk pin"
   }
