@@ -995,8 +995,17 @@ some 20 ps after the top's own registers (19.2 ps at SS in R13), because the
 top is balanced to the partitions' port registers, which the port taps clock
 early. The top's own sign-off counts from its own mean, so it gives an input
 path about 20 ps more than flat timing does. The top's flow constraints
-therefore take 25 ps off every input budget. An output gains the same 20 ps
-in flat timing and needs no margin.
+therefore take that difference off every input budget. Before the tree the
+flow estimates it from the partitions' timing views, which give the mean
+arrival and count of all registers and of the port registers, with the top's
+registers level with the port registers:
+
+    margin = sum over partitions of n * (mean - port mean) / (all registers)
+
+Once the tree is built, the clock tree stage measures it from the arrival at
+each partition's clock pin and the top's own registers, keeps it in the
+database and prints both figures. An output gains the same difference in
+flat timing and needs no margin. Release 1.1 used a fixed 25 ps.
 
 A partition gives 40% of the period to the logic inside it on each side of a
 channel, so its port constraints are 60% (533 ps) outside. A path from a

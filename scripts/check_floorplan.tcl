@@ -89,7 +89,7 @@ if {$synth_area eq ""} {
 # Outline of the top: 5:2, long side west to east, as exactly as the site
 # grid allows
 if {$level eq "srp_top"} {
-  set site [expr {[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set die_width [expr {[$die xMax] - [$die xMin]}]
   set die_height [expr {[$die yMax] - [$die yMin]}]
   puts [format "die aspect ratio: %.4f" [expr {double($die_width) / $die_height}]]
