@@ -998,7 +998,7 @@ path about 20 ps more than flat timing does. The top's flow constraints
 therefore take that difference off every input budget. Before the tree the
 flow estimates it from the partitions' timing views, which give the mean
 arrival and count of all registers and of the port registers, with the top's
-registers level with the port registers:
+registers level with the port registers::
 
     margin = sum over partitions of n * (mean - port mean) / (all registers)
 
