@@ -690,7 +690,49 @@ requirements' estimate of about 126,000, and with the lane count the only
 size that the design leaves free, the planned size of the two-lane block is
 this synthesis.
 
-The table splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
+By unit (``make unit-cells LANES=2``, the units kept apart as described
+below), the two-lane tile splits as follows. The conditioner and the top
+differ from the four-lane table only in the steering sequencer (851 cells)
+and the stream checker (388 cells), whose counters are one bit wider.
+
+.. list-table:: Two-lane tile by unit (run R15)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - ring of 64 accumulators
+     - 6,580
+     - 1,070.9
+   * - lanes (2, with 16 multiplies)
+     - 6,912
+     - 866.6
+   * - beam (adder tree and squares)
+     - 4,579
+     - 594.5
+   * - phasor generators (4)
+     - 4,708
+     - 548.9
+   * - samples (current and preload registers)
+     - 2,510
+     - 422.8
+   * - delay table collar
+     - 602
+     - 77.9
+   * - configuration and delay staging
+     - 425
+     - 64.3
+   * - sequencer
+     - 360
+     - 50.0
+   * - the rest (pin registers, chains, return slot, half-row select)
+     - 813
+     - 131.0
+   * - total with the units apart (flat 26,068 and 3,686.8)
+     - 27,489
+     - 3,827.0
+
+The four-lane table below splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
 which synthesizes a level as the flow does (same Liberty at SS, dont-use
 cells and abc script) but keeps each unit apart so that every unit gets its
 own statistics. The frozen RTL gives these totals 6.5% (tile), 6.7%
