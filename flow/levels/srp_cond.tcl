@@ -83,4 +83,8 @@ set hold_margin 10
 # Routing
 set routing_top_layer M6
 set route_adjustment 0.25
-set route_start_slack -40
+# Each input of the conditioner takes some 30 ps of hold buffers at FF,
+# which cost about 200 ps at SS until the ECO swaps in faster cells. In the
+# two-lane outline (R15) that left the configuration chain's inputs 44.7 ps
+# short at global route, so detailed routing starts from -60 ps here.
+set route_start_slack -60
