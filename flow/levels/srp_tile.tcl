@@ -49,7 +49,12 @@ proc place_level_pins {block} {
 set pdn_pin_layers {M6}
 
 # Placement
-set place_density 0.65
+# At route the hold repair puts a buffer on nearly every scan hop, some 5,500
+# buffers and 7% of the area. In the narrower two-lane tile they no longer
+# fit beside the west pin registers at a target density of 0.65: legalizing
+# them stretched the wires by 23% and global routing overflowed in the
+# south-west corner (R15). A lower target leaves them room.
+set place_density 0.58
 # Global-route parasitics cost the slow corner 40 to 60 ps against the
 # placement estimate, so repair aims 20 ps beyond the clock.
 set setup_margin 20
