@@ -71,5 +71,9 @@ set hold_margin 10
 
 # Routing
 set routing_top_layer M6
-set route_adjustment 0.25
+# Global routing overflowed after the hold repair within 15 um of the
+# south-west corner, where the west pin registers of the return chain and
+# the broadcast stand, while the tile as a whole used 16% of its tracks (R15).
+# A quarter of every layer held back left too few tracks there.
+set route_adjustment 0.15
 set route_start_slack -40
