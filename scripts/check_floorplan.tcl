@@ -16,6 +16,7 @@ proc problem {text} {
 set start_utilization 0.52
 set utilization_tolerance 0.015
 set halo_um 10.0
+set pin_track_um 0.048
 set channel_max_um 12.0
 set chain_limit 3000
 set memories {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
@@ -117,8 +118,10 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   if {[$master getName] in $memories} {
+    # Flush to an edge, or as near as the M4 tracks of its pins allow
+    set slack [expr {round($pin_track_um * $units)}]
     if {[$box xMax] != [$core xMax] && [$box xMin] != [$core xMin] \
-        && [$box yMax] != [$core yMax] && [$box yMin] != [$core yMin]} {
+        && abs([$box yMax] - [$core yMax]) >= $slack && abs([$box yMin] - [$core yMin]) >= $slack} {
       problem "memory $name is not flush with an edge of the core"
     }
     set west [expr {[$box xMin] - $halo_um * $units}]

@@ -20,35 +20,38 @@ source flow/levels/outline.tcl
 set core_rows $partition_rows
 set core_margin 1.08
 
-# Every macro must stand on an edge of the core and face west. Bank 1 takes
-# the north edge, its odd macro in the north-east corner and its even macro
-# west of it across a channel that holds the corner column's 10 um keep-out
-# and 4 um of collar logic. Bank 0's odd macro stands below the corner on
-# the east edge, and its even macro on the south edge under bank 1's even
-# one. A third macro in the east column would reach down to the east pins in
-# a core of 150 um, which the two-lane outline gives. Stacked macros stand
-# 1.152 um apart, because a wire to the lowest read pin of one otherwise
-# breaks the M4 spacing to the one below. The gap is two steps of 0.576 um,
-# the common track pitch, so that the pins stay on their M4 tracks, which
-# the router needs.
+# Every macro must stand on an edge of the core and face west, with its
+# pins on their M4 tracks. Bank 1 takes the north edge, its odd macro in the
+# north-east corner and its even macro west of it across a channel that
+# holds the corner column's 10 um keep-out and 4 um of collar logic. Bank
+# 0's odd macro stands below the corner on the east edge, and its even macro
+# on the south edge, west of the clock and the other south pins: over them
+# the macro's M5 straps shorted their wires (R15). A third macro in the
+# east column would reach down to the east pins in the 150 um core of the
+# two-lane outline. Stacked macros stand 1.152 um apart, because a wire to
+# the lowest read pin of one otherwise breaks the M4 spacing to the one
+# below, and that is two steps of 0.576 um, the common track pitch.
 set macro_channel 14
 set macro_gap 1.152
+set south_pin_clearance 2
 proc place_level_macros {block} {
-  global macro_channel macro_gap
+  global macro_channel macro_gap south_pin_clearance
   set core [$block getCoreArea]
+  set die [$block getDieArea]
   set units [$block getDbUnitsPerMicron]
   set master [[$block findInst u_ram_b0e.g_ram.u_macro] getMaster]
   set width [$master getWidth]
   set step [expr {[$master getHeight] + round($macro_gap * $units)}]
   set east [expr {[$core xMax] - $width}]
   set west [expr {$east - round($macro_channel * $units) - $width}]
-  set north [expr {[$core yMax] - [$master getHeight]}]
-  set south [$core yMin]
+  set north [pin_track_y $block $master [expr {[$core yMax] - [$master getHeight]}] -1]
+  set south [pin_track_y $block $master [$core yMin] 1]
+  set south_west [expr {([$die xMax] + [$die xMin]) / 2 - round($south_pin_clearance * $units) - $width}]
   foreach {name x y} [list \
       u_ram_b1e.g_ram.u_macro $west $north \
       u_ram_b1o.g_ram.u_macro $east $north \
       u_ram_b0o.g_ram.u_macro $east [expr {$north - $step}] \
-      u_ram_b0e.g_ram.u_macro $west $south] {
+      u_ram_b0e.g_ram.u_macro $south_west $south] {
     place_macro -macro_name $name -orientation R0 -exact \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     keep_pin_side_clear $block [$block findInst $name]

@@ -33,7 +33,7 @@ proc place_level_macros {block} {
       continue
     }
     set x [expr {double([$core xMax] - [$master getWidth]) / $units}]
-    set y [expr {double([$core yMax] - [$master getHeight]) / $units}]
+    set y [expr {double([pin_track_y $block $master [expr {[$core yMax] - [$master getHeight]}] -1]) / $units}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     keep_pin_side_clear $block $inst
   }

@@ -110,9 +110,9 @@ proc place_level_macros {block} {
     if {[$master getName] ne "fakeram7_256x32"} {
       continue
     }
+    set y [pin_track_y $block $master [expr {[$core yMax] - [$master getHeight]}] -1]
     place_macro -macro_name [$inst getName] -orientation R0 -exact -location \
-      [list [expr {double([$core xMax] - [$master getWidth]) / $units}] \
-        [expr {double([$core yMax] - [$master getHeight]) / $units}]]
+      [list [expr {double([$core xMax] - [$master getWidth]) / $units}] [expr {double($y) / $units}]]
     keep_pin_side_clear $block $inst
   }
 }

@@ -46,6 +46,32 @@ proc keep_pin_side_clear {block inst} {
     [$box xMin] [expr {[$box yMax] + 2 * $units}]
 }
 
+# Lowest y at or above a placement (dir 1), or highest at or below it (dir -1),
+# in database units, that puts a fakeram's pins on the M4 tracks. Its pins
+# all lie on M4 at one offset modulo the track pitch, so one pin tells. A
+# macro at the core's north edge then stands up to one pitch below it.
+proc pin_track_y {block master y dir} {
+  global track_offset track_pitch
+  set units [$block getDbUnitsPerMicron]
+  set pitch [expr {round($track_pitch * $units)}]
+  set offset [expr {round($track_offset * $units)}]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          set error [expr {($y + $center - $offset) % $pitch}]
+          if {$error == 0} {
+            return $y
+          }
+          return [expr {$dir > 0 ? $y + $pitch - $error : $y - $error}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no pin on M4"
+}
+
 # Die, core and rows
 # A partition's core is as wide as its starting utilization needs, and the
 # top works out its own outline from the partitions and its own cells.
