@@ -302,14 +302,16 @@ the two-lane configuration.
        rule.
      - The bench of both configurations (``FIGURE lanes``) and the sign-off
        goals ``latency_beyond_steering_cycles`` and
-       ``window_beyond_steering_cycles``.
+       ``window_beyond_steering_cycles``: 79 and 0 at two lanes (R15) and at
+       four (CI).
    * - D2
      - The die is 435.888 x 175.50 um, 2.484 to 1, and the floorplan check
        allowed 1% around 2.5.
      - minor
      - The die width is 2.5 times its height to the 0.054 um site grid, and
        the check allows only what the grid forces.
-     - ``scripts/check_floorplan.tcl`` on the top.
+     - ``scripts/check_floorplan.tcl`` on the top: 402.30 x 160.92 um, 2.5000
+       (R15).
    * - D3
      - The top's own regions start at 38.5% against 52%, because the east
        region held the power map and the part of its halo that the 6 um
@@ -319,8 +321,9 @@ the two-lane configuration.
        pin-side keep-out lies in the channel beside tile 3, where the top
        places no cells, and the channels take the width that the 5:2
        outline leaves.
-     - ``scripts/check_floorplan.tcl`` on the top, and the global and
-       detailed routes at the power map's pins.
+     - ``scripts/check_floorplan.tcl`` on the top: 52.1% (R15). The top's
+       global route had no overflowed gcell and its detailed route no
+       violation.
    * - D4
      - The top's flow took a fixed 25 ps from every input budget, derived
        from one run's offset between the flat mean and the top's own mean.
@@ -328,25 +331,27 @@ the two-lane configuration.
      - minor
      - The flow derives the margin from the partitions' clock arrivals and
        prints it.
-     - The top's placement log.
+     - The top's placement and clock tree logs: 26.3 ps from the views and
+       25.2 ps on the tree (R15).
    * - D5
      - The tile's hold (+3.5 ps) and the conditioner's port skew (43.1 ps
        against 44.5) pass with little to spare.
      - watch
      - The repair margins at placement and global route stay as they are
        for the two-lane tile.
-     - Each level's whole sign-off run.
+     - Each level's whole sign-off run. In R15 the tile's hold is +11.1 ps
+       and its port skew 39.8 ps, the conditioner's port skew 32.6 ps.
    * - D6
      - The README picture, grey density at 400 x 161 pixels, does not show
        where the partitions, the power map and its channel are.
      - minor
      - The picture draws the partitions' outlines and the macros.
-     - ``make picture``.
+     - ``make picture``, ``runs/pictures/srp_top_lanes2_final.png`` (R15).
    * - D7
      - A level whose lock copy differs from the lock fails its verdict.
      - minor
      - The lock is copied before any whole run.
-     - Sign-off ``lock`` at every level.
+     - Sign-off ``lock`` at every level, passed in R15 and CI.
 
 Review of the two-lane change
 -----------------------------
@@ -377,10 +382,10 @@ and the accumulators, and the BIST length.
        channel. The keep-out ends 1.3 um short, on the side that carries
        the map's pins on M4.
      - serious
-     - The channel beside the east region is as wide as the keep-out needs
-       beyond the region (about 7.3 um), within the 12 um limit.
-     - ``scripts/check_floorplan.tcl`` on the top, and the global and
-       detailed routes at the power map's pins.
+     - The east region is as wide as the power map, and the channel beside
+       it holds the whole keep-out (10.0 um, within the 12 um limit).
+     - ``scripts/check_floorplan.tcl`` on the top (R15), and the top's routes
+       with no overflow and no violation.
    * - E2
      - The latency table did not follow the schedule. ``bc_start`` is high at
        tile 0's pins 39 cycles after ``smp_last_in`` reaches the
@@ -389,7 +394,8 @@ and the accumulators, and the BIST length.
      - minor
      - The rows follow the schedule: 3, 39, ``4,096G + 14``, 6 and 24, which
        gives 32,854 and 16,470 cycles.
-     - ``latency_cycles`` in every run of the testbench, at both lane counts.
+     - ``latency_cycles`` in every run of the testbench: 32,847 and 16,463,
+       seven under the table's totals at both lane counts.
    * - E3
      - The interface allowed 2 to 4 lanes, but three lanes give groups of
        5.33 cycles and a window of 21,845.3 cycles.

@@ -866,6 +866,16 @@ above are the sizes.
      - 5,741
      - 748.8
 
+RTL freeze
+~~~~~~~~~~
+
+The two-lane RTL is frozen at the RTL of commit ``8eb297f``, which the first
+full pass (run R15) built, with the synthesis above (26,068, 21,171 and 5,651
+cells) and the outline below: a tile of 67.176 x 152.82 um, a conditioner of
+75.654 x 152.82 um and a die of 402.30 x 160.92 um. An RTL change from here
+on needs a reason from a report, a review finding or a failing test. The
+first pass showed no long path or structural miss in the RTL.
+
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -886,12 +896,13 @@ order of the data flow, with plain channels of about 6 um between them.
     +------------------------------------------------------+
     south
 
-.. figure:: ../runs/pictures/srp_top_final.png
+.. figure:: ../runs/pictures/srp_top_lanes2_final.png
 
-   The final layout of run R14, north up: the conditioner and the four tiles
-   between the top's west and east regions, the memories in blue, the
-   keep-outs in yellow and the cells shaded by density. The power map stands
-   in the north-east corner.
+   The two-lane block after routing (run R15), north up: the conditioner and
+   the four tiles outlined in dark red between the top's west and east
+   regions, the memories in blue and the power map in purple in the
+   north-east corner, the keep-outs in yellow, the partitions' cells in grey
+   and the top's own cells in green.
 
 The outline is derived the same way at every lane count. Each partition's
 core and each of the top's two regions start at 52% of what they hold,

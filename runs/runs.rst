@@ -383,6 +383,60 @@ macros excluded.
      - 0
      - 0
      - 945
+   * - R15a
+     - ``srp_cond``
+     - two lanes, global route; stopped at the route gate
+     - -44.7 (global route)
+     - -351.9
+     - +3.6 (FF)
+     - 0
+     - not routed
+     - not kept
+   * - R15b
+     - ``srp_tile``
+     - two lanes, global route after the hold repair; overflow (GRT-0232), twice (figures of the first)
+     - -15.3 (global route)
+     - -160.9
+     - +0.6 (FF)
+     - 166 gcells in the second
+     - not routed
+     - not kept
+   * - R15c
+     - ``srp_cond``
+     - two lanes, detailed route; 54 to 119 violations after 33 iterations, stopped
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 54
+     - not kept
+   * - R15
+     - ``srp_tile``
+     - two lanes, first full pass, SIGNOFF PASS
+     - +9.6
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 4,877
+   * - R15
+     - ``srp_cond``
+     - two lanes, first full pass, SIGNOFF FAIL (hold at SS)
+     - +10.1
+     - 0
+     - -8.9 (SS)
+     - 0
+     - 0
+     - 3,852
+   * - R15
+     - ``srp_top``
+     - two lanes, first full pass, SIGNOFF FAIL (levels)
+     - +49.8
+     - 0
+     - +19.7 (FF)
+     - 0
+     - 0
+     - 977
 
 Records
 -------
@@ -414,3 +468,6 @@ Records
 - ``r14_flat_timing.rst``: the top's inputs against flat timing's later
   reference, the power map's clock groups and the partition views' slew
   limit (trials R14a to R14c), and R14.
+- ``r15_two_lane_first_pass.rst``: the first full pass of the two-lane
+  configuration, its derived outline, the three stops on the way (R15a to
+  R15c) and their fixes.

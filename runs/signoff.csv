@@ -14,6 +14,22 @@ srp_cond,setup_slack_ns,0.00913
 srp_cond,synth_cells,20994
 srp_cond,timed_endpoints,20408
 srp_cond,wire_length_um,122957
+srp_cond-lanes2,bench_bist_cycles,2826
+srp_cond-lanes2,bench_lanes,2
+srp_cond-lanes2,bench_latency_cycles,32847
+srp_cond-lanes2,bench_window_cycles,32768
+srp_cond-lanes2,cell_area_um2,3851.66
+srp_cond-lanes2,core_area_um2,11072.6
+srp_cond-lanes2,die_area_um2,11561.4
+srp_cond-lanes2,excepted_endpoints,0
+srp_cond-lanes2,exceptions,8
+srp_cond-lanes2,hold_slack_ns,-0.008913
+srp_cond-lanes2,period_ns,0.889
+srp_cond-lanes2,power_mw,24.828
+srp_cond-lanes2,setup_slack_ns,0.010098
+srp_cond-lanes2,synth_cells,21167
+srp_cond-lanes2,timed_endpoints,20414
+srp_cond-lanes2,wire_length_um,138816
 srp_tile,bench_bist_cycles,2826
 srp_tile,bench_latency_cycles,16463
 srp_tile,bench_window_cycles,16384
@@ -29,6 +45,22 @@ srp_tile,setup_slack_ns,0.008879
 srp_tile,synth_cells,37316
 srp_tile,timed_endpoints,35714
 srp_tile,wire_length_um,166166
+srp_tile-lanes2,bench_bist_cycles,2826
+srp_tile-lanes2,bench_lanes,2
+srp_tile-lanes2,bench_latency_cycles,32847
+srp_tile-lanes2,bench_window_cycles,32768
+srp_tile-lanes2,cell_area_um2,4876.57
+srp_tile-lanes2,core_area_um2,9795.31
+srp_tile-lanes2,die_area_um2,10265.8
+srp_tile-lanes2,excepted_endpoints,44
+srp_tile-lanes2,exceptions,10
+srp_tile-lanes2,hold_slack_ns,0.011103
+srp_tile-lanes2,period_ns,0.889
+srp_tile-lanes2,power_mw,19.6421
+srp_tile-lanes2,setup_slack_ns,0.009645
+srp_tile-lanes2,synth_cells,26067
+srp_tile-lanes2,timed_endpoints,33326
+srp_tile-lanes2,wire_length_um,123632
 srp_top,bench_bist_cycles,2826
 srp_top,bench_latency_cycles,16463
 srp_top,bench_window_cycles,16384
@@ -46,3 +78,23 @@ srp_top,setup_slack_ns,0.043983
 srp_top,synth_cells,5602
 srp_top,timed_endpoints,8420
 srp_top,wire_length_um,77824.5
+srp_top-lanes2,bench_bist_cycles,2826
+srp_top-lanes2,bench_lanes,2
+srp_top-lanes2,bench_latency_cycles,32847
+srp_top-lanes2,bench_window_cycles,32768
+srp_top-lanes2,cell_area_um2,977.108
+srp_top-lanes2,core_area_um2,63526.2
+srp_top-lanes2,die_area_um2,64738.1
+srp_top-lanes2,excepted_endpoints,6
+srp_top-lanes2,exceptions,11
+srp_top-lanes2,hold_slack_ns,0.019707
+srp_top-lanes2,latency_beyond_steering_cycles,79
+srp_top-lanes2,latency_spread_cycles,0
+srp_top-lanes2,max_delays_ns,0.889
+srp_top-lanes2,period_ns,0.889
+srp_top-lanes2,power_mw,111.575
+srp_top-lanes2,setup_slack_ns,0.04978
+srp_top-lanes2,synth_cells,5645
+srp_top-lanes2,timed_endpoints,8426
+srp_top-lanes2,window_beyond_steering_cycles,0
+srp_top-lanes2,wire_length_um,85325.1
