@@ -199,6 +199,7 @@ class SrpBlock:
         self.reports = []
         self.windows = []
         self.clock = 0
+        self.last_sample_clock = 0
         self.output_holds = []
         self._clear_control()
 
@@ -265,6 +266,7 @@ class SrpBlock:
         self.expected += 1
         if self.expected == CHANNELS * BINS:
             self.in_window = False
+            self.last_sample_clock = self.clock
             self._finish_window()
 
     def _abandon(self, cause, channel, bin_index, window):
@@ -369,9 +371,11 @@ def run_stimulus(commands, block=None):
     for op, arg, address, data in commands:
         if op == 0:
             break
-        if op == 1:
+        if op in (1, 6):
+            # a beat offered arg cycles after the last sample of the latest window
+            gap = arg if op == 1 else max(0, block.last_sample_clock + arg - block.clock - 1)
             block.beat((address >> 19) & 1, (address >> 11) & 0xFF, (address >> 6) & 0x1F,
-                       address & 0x3F, data & 0xFFFFFFFF, gap=arg)
+                       address & 0x3F, data & 0xFFFFFFFF, gap=gap)
         elif op == 2:
             if arg < 4 or address not in (0, 1):
                 raise ValueError(f"bad reset command {arg:x} {address:x}")
@@ -380,7 +384,7 @@ def run_stimulus(commands, block=None):
             block.hold_output(arg)
         elif op == 4:
             block.idle(arg)
-        elif op != 5:
+        elif op not in (5, 7):
             raise ValueError(f"unknown command {op:x}")
     return block
 

@@ -399,6 +399,23 @@ def case_file_round_trip():
         assert model.read_case(stim) == [(1, 0, 0, 0x7FFF0000), (2, 4, 1, 0), (0, 0, 0, 0)]
 
 
+@test
+def timed_beats():
+    setup = [(1, 0, 1 << 19 | (0x04 + speed) << 11 | 2 * pair << 6 | position, 0)
+             for speed in range(model.SPEEDS) for position in range(model.POSITIONS)
+             for pair in range(model.CHANNELS // 2)]
+    window = [(1, 0, 0x05 << 11 | index, 0x7FFF0000) for index in range(model.CHANNELS * model.BINS)]
+    bin_base = (1 << 19 | model.REGISTER_BIN_BASE << 11, 0x11)
+    plain = setup + window + [(1, 500) + bin_base] + window + [(0, 0, 0, 0)]
+    timed = setup + window + [(6, 600) + bin_base, (7, 600, 0, 0)] + window[:-1] \
+        + [(6, 70000) + window[-1][2:], (7, 70000, 0, 0), (0, 0, 0, 0)]
+    plain_block, timed_block = model.run_stimulus(plain), model.run_stimulus(timed)
+    assert plain_block.reports == timed_block.reports
+    assert timed_block.bin_base == 0x11
+    first_last = len(setup) + len(window)
+    assert timed_block.last_sample_clock == first_last + 70000
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
