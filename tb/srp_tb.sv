@@ -204,6 +204,11 @@ module srp_tb;
   bit waiting_on_block = 1'b0;
   longint ready_low_until = 0;
 
+  // timed beats, counted from the last sample of the latest complete window
+  longint offer_reference = 0;
+  longint taken_edge = 0;
+  logic [63:0] taken_address = '0;
+
   function automatic int outstanding();
     return windows_started - windows_abandoned - window_reports;
   endfunction
@@ -228,9 +233,31 @@ module srp_tb;
     in_data = data[31:0];
     waiting_on_block = 1'b1;
     while (in_ready !== 1'b1) @(negedge clk);
+    taken_edge = cycle;
+    taken_address = address;
     @(negedge clk);
     waiting_on_block = 1'b0;
     in_valid = 1'b0;
+  endtask
+
+  task automatic send_at(longint offset, logic [63:0] address, logic [63:0] data);
+    offer_reference = last_sample_edge;
+    if (cycle > offer_reference + offset)
+      fail($sformatf("stimulus reaches its beat for T+%0d only at T+%0d", offset, cycle - offer_reference));
+    while (cycle < offer_reference + offset) @(negedge clk);
+    send_beat(0, address, data);
+  endtask
+
+  // The beat sent last must have been transferred at this offset from the
+  // reference of the latest timed beat.
+  task automatic check_taken(longint offset);
+    string beat;
+    beat = taken_address[19] ? $sformatf("configuration packet to register %h", taken_address[18:11])
+                             : $sformatf("sample (%0d, %0d)", taken_address[10:6], taken_address[5:0]);
+    if (taken_edge - offer_reference != offset)
+      fail($sformatf("%s taken at T+%0d, expected at T+%0d", beat, taken_edge - offer_reference, offset));
+    else
+      $display("srp_tb %s: %s taken at T+%0d", test_name, beat, offset);
   endtask
 
   task automatic wait_reports();
@@ -281,6 +308,8 @@ module srp_tb;
         3: hold_out_ready(longint'(arg));
         4: repeat (int'(arg)) @(negedge clk);
         5: wait_reports();
+        6: send_at(longint'(arg), address, data);
+        7: check_taken(longint'(arg));
         default: begin
           fail($sformatf("unknown command %0d on line %0d of the stimulus", op, line + 1));
           return;
