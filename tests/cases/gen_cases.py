@@ -73,6 +73,7 @@ class Case:
         self.period = 65536 // lanes
         self.latency = self.period + 79
         self.latency_max = self.period + 96
+        self.config_hold = self.period + 128
 
         self.rng = np.random.default_rng(seed)
         self.commands = []
@@ -82,9 +83,17 @@ class Case:
 
     # Commands
 
-    def beat(self, config, register, channel, bin_index, data, gap=0):
+    def beat(self, config, register, channel, bin_index, data, gap=0, at=None, taken=None):
+        """A beat after gap idle cycles, or offered at cycle T + at, where T is the
+        transfer of the last sample of the latest complete window. With taken,
+        the bench checks that it is transferred at T + taken."""
         address = config << 19 | (register & 0xFF) << 11 | (channel & 0x1F) << 6 | bin_index & 0x3F
-        self.commands.append((1, gap, address, data & 0xFFFFFFFF))
+        if at is None:
+            self.commands.append((1, gap, address, data & 0xFFFFFFFF))
+        else:
+            self.commands.append((6, at, address, data & 0xFFFFFFFF))
+        if taken is not None:
+            self.commands.append((7, taken, 0, 0))
 
     def reset(self, cycles, at_once):
         self.commands.append((2, cycles, 1 if at_once else 0, 0))
@@ -107,22 +116,22 @@ class Case:
         even, odd = table[tile, position, 2 * pair], table[tile, position, 2 * pair + 1]
         self.beat(1, model.REGISTER_DELAY + tile, 2 * pair, position, odd << 16 | even, gap)
 
-    def write_coefficients(self, coefficients, channels=None, gap=0):
+    def write_coefficients(self, coefficients, channels=None, gap=0, at=None, taken=None):
         for channel in channels if channels is not None else range(model.CHANNELS):
             k_i, k_q = coefficients[channel]
             data = (k_i & 0xFFFF) << 16 | (k_q & 0xFFFF)
-            self.beat(1, model.REGISTER_COEFFICIENT, channel, 0, data, gap)
-            gap = 0
+            self.beat(1, model.REGISTER_COEFFICIENT, channel, 0, data, gap, at, taken)
+            gap, at, taken = 0, None, None
 
-    def write_bin_base(self, bin_base, gap=0):
-        self.beat(1, model.REGISTER_BIN_BASE, 0, 0, bin_base, gap)
+    def write_bin_base(self, bin_base, gap=0, at=None, taken=None):
+        self.beat(1, model.REGISTER_BIN_BASE, 0, 0, bin_base, gap, at, taken)
         self.bin_base = bin_base
 
-    def calibrate(self, channels=None):
+    def calibrate(self, channels=None, at=None, taken=None):
         """Writes coefficients that correct a fresh set of fiber phases."""
         channels = list(range(model.CHANNELS)) if channels is None else channels
         self.fiber[channels] = self.rng.uniform(-np.pi, np.pi, len(channels))
-        self.write_coefficients(fiber_coefficients(self.fiber), channels)
+        self.write_coefficients(fiber_coefficients(self.fiber), channels, at=at, taken=taken)
 
     def forget_configuration(self):
         self.fiber[:] = 0
@@ -148,13 +157,17 @@ class Case:
         phase += self.fiber[:, None]
         return to_samples(phase, amplitude, noise * amplitude, self.rng)
 
-    def window(self, tag, samples, gaps=0, start=0, stop=model.CHANNELS * model.BINS, peak=None):
+    def window(self, tag, samples, gaps=0, start=0, stop=model.CHANNELS * model.BINS, peak=None,
+               offers=None, taken=None):
+        """Samples start to stop, offers and taken giving the timed ones by index."""
         gaps = np.broadcast_to(gaps, (model.CHANNELS * model.BINS,))
+        offers, taken = offers or {}, taken or {}
         for index in range(start, stop):
             channel, bin_index = divmod(index, model.BINS)
             data = (int(samples[0, channel, bin_index]) & 0xFFFF) << 16 \
                 | (int(samples[1, channel, bin_index]) & 0xFFFF)
-            self.beat(0, tag, channel, bin_index, data, int(gaps[index]))
+            self.beat(0, tag, channel, bin_index, data, int(gaps[index]), offers.get(index),
+                      taken.get(index))
         if stop == model.CHANNELS * model.BINS:
             self.intended.append((tag, peak))
 
@@ -510,6 +523,32 @@ def reset(lanes):
     return case
 
 
+def boundary(lanes):
+    case = start_case("boundary", 8, lanes)
+    case.calibrate()
+    case.write_bin_base(30)
+    hold, period, last = case.config_hold, case.period, model.CHANNELS * model.BINS - 1
+    case.window(0x80, case.source(2, 44.6), peak=candidate(2, 45))
+
+    # Configuration packets transferred one cycle before their hold ends and
+    # in the cycle it ends. We count the hold at the port, as the interface
+    # counts every cycle, so the first delays the samples behind it as if it
+    # had been transferred in cycle T + hold. The buffer takes one of them at
+    # once and the next at T + hold + 2, one cycle late. The second costs
+    # nothing.
+    case.write_bin_base(51, at=hold - 1, taken=hold - 1)
+    case.window(0x81, case.source(0, 12.3), taken={0: hold, 1: hold + 2}, peak=candidate(0, 12))
+    case.calibrate([19], at=hold, taken=hold)
+    case.window(0x82, case.source(3, 29.8), taken={0: hold + 1, 1: hold + 2}, peak=candidate(3, 30))
+
+    # last samples one cycle before the window period and on it
+    case.window(0x83, case.source(1, 57.1), offers={last: period - 1}, taken={last: period},
+                peak=candidate(1, 57))
+    case.window(0x84, case.source(2, 3.6), offers={last: period}, taken={last: period},
+                peak=candidate(2, 4))
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, nargs="+", choices=LANE_COUNTS, default=LANE_COUNTS,
@@ -517,7 +556,7 @@ def main():
     arguments = parser.parse_args()
 
     for lanes in arguments.lanes:
-        for build in (workload, errors, config, backpressure, tiles, gaps, reset):
+        for build in (workload, errors, config, backpressure, tiles, gaps, reset, boundary):
             case = build(lanes)
             block = case.write()
             kinds = [kind for kind, _, _ in block.reports]
