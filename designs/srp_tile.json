@@ -62,6 +62,7 @@
       "+test=tiles",
       "+test=gaps",
       "+test=reset",
+      "+test=boundary",
       "+test=bist",
       "+test=bist_fault +fault_macro=tile2 +fault_bit=6",
       "+test=bist_fault +fault_macro=uramb0e,uramb1o,urammap +fault_bits=109",

@@ -427,7 +427,12 @@ the head of the input buffer until one window period plus 128 cycles
 transfer of the last sample of the latest complete window before it. With no
 complete window since reset it is not held. Every window before the packet
 has then finished steering, so the packet applies exactly to the samples and
-windows that follow it. Two packets to one register leave the later value.
+windows that follow it. Seen at the ports, a packet transferred before
+T + P + 128, where T is that last sample's transfer and P the window period,
+moves on exactly as one transferred at T + P + 128. For example, at two
+lanes a packet transferred at T+32,895 lets one more beat in at T+32,896,
+and the beat after that is transferred at T+32,898 at the earliest, as it is
+behind a packet transferred at T+32,896. Two packets to one register leave the later value.
 
 The delay table keeps each position's 32 delays as four rows of eight. Row
 ``4 * p + g`` holds channels ``8g`` to ``8g + 7`` of position ``p`` and takes
