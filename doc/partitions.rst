@@ -122,7 +122,7 @@ levels and OCV. Each partition's SDC states the 60% outside as its port
 delay, counted from the mean clock arrival at its registers
 (``at_mean_arrival clk`` in ``ports.sdc``), and the sign-off configuration
 checks that figure. The 27 ps setup uncertainty comes out of the share
-inside. Hold is constrained with a delay of 0 outside at every port.
+inside. Hold has budgets of its own, derived in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,68 @@ inside. Hold is constrained with a delay of 0 outside at every port.
      - 4,000 (40% of 10 ns)
      - ``set port_budget 4000`` (``shift.sdc``),
        ``input_pct = [0.0, 40.0]`` and ``output_pct = [0.0, 40.0]``
+
+Hold budgets
+------------
+
+Every chain crosses one boundary from a register in one level to a register
+in the next, so the hold check of the whole path is shared between the two
+sides. The flat hold requirement is that the data leaves the launching
+register no earlier than the capturing register's clock plus its hold time
+and the 8 ps of hold uncertainty. We budget it at FF, where hold binds, from
+three figures:
+
+- The fastest path out of a partition is a register's clock to output and
+  one buffer to the pin. SDFHx1's CLK to QN is about 42 ps at FF with a few
+  fF of load, and its port registers arrive within about 20 ps of the
+  partition's mean (the clock check of sign-off holds them to 44.5 ps).
+- The channel wire only adds delay, so its shortest route counts as 0.
+- The capturing level's mean clock arrival can be later than the launching
+  level's. In R15 the largest such step at FF was 15.2 ps, from tile 2 to
+  tile 3, then 9.4 ps from tile 1 to tile 2 and 7.0 ps from the top to the
+  conditioner. We allow 20 ps.
+
+An output's natural earliest change is therefore about 42 - 20 = 22 ps after
+its mean plus a buffer, while an input register needs its data no earlier
+than its own clock plus its hold time and 8 ps. With a budget of 0 on both
+sides, as before R16, the input side paid the whole hold requirement in
+buffers ahead of its port registers, about 30 ps at FF on each conditioner
+input, which cost about 200 ps at SS on the configuration chain. The output
+side paid nothing, although its path from a register through buffers leaves
+most of its 356 ps unused.
+
+So the hold delay now goes on the output side. Every chain output must not
+change until 30 ps after the partition's mean clock arrival
+(``set_output_delay -min -30``), which the output pads where its register
+is early. With the 8 ps of uncertainty that the output check adds, the data
+leaves the pin at least 38 ps after the launching level's mean, and at least
+18 ps after the capturing level's mean once the 20 ps step between levels is
+taken off. Every chain input therefore counts on 18 ps outside
+(``set_input_delay -min 18``). The scan ports and the south controls keep 0,
+because they come from the top's own ports or its reset pipeline, whose
+budgets the top sets. The sign-off configuration of each partition allows a
+``-min`` of up to 2.1% of the period (18.7 ps) at its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Hold budget outside
+     - Side that pads
+   * - chain outputs (``bc_``, ``cf_``, ``bi_``, ``bs_``, ``pw_``)
+     - no change before 30 ps after the mean
+     - output
+   * - chain inputs (``bc_``, ``cf_``, ``bi_``, ``bs_``, ``pw_``, ``smp_``)
+     - data from 18 ps after the mean
+     - input, for the rest
+   * - ``scan_in``, ``scan_out``, ``rst``, ``test_mode``, ``scan_en``,
+       ``bist_mode``, ``tile_id``
+     - 0
+     - input
+
+The top times the boundaries against the partitions' views, and flat
+timing checks both sides together, so a level step above 20 ps shows there
+as a hold miss.
 
 ``tile_id`` is tied off at the top, to a different constant for each tile,
 and ends at the enables of clock gates that are clocked some 150 ps ahead of

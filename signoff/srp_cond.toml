@@ -39,11 +39,13 @@ model = ["tb/models/fakeram_256x128.sv", "tb/models/srp_fakeram_model.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv", "tb/models/srp_fakeram_model.sv"]
 
-# Partition budgets: 60% of the period outside on each side of a channel
+# Partition budgets: 60% of the period outside on each side of a channel.
+# Chain inputs count on 18 ps of hold outside (2.0%), which the chain
+# outputs of the neighbouring level give.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_pct = [0.0, 60.0]
+input_pct = [2.1, 60.0]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]

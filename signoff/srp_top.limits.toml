@@ -75,6 +75,9 @@ max = 0
 figure = "bench_max_bist_cycles"
 max = 12000
 
+# Die of the frozen outline at 52% starting utilization: at most 65,400 um2
+# at two lanes and 79,702 um2 at four, on one line through both
 [[goal]]
-figure = "die_area_um2"
-max = 79702
+figure = "die_area_beyond_outline_um2"
+value = "die_area_um2 - (51098 + 7151 * bench_lanes)"
+max = 0

@@ -76,18 +76,18 @@ set max_utilization 80
 set max_displacement {27 27}
 
 # Clock tree
-# The memories need 50 ps of hold on every input at every corner, so they
-# are clocked 60 ps ahead of the registers that drive them at the fast
-# corner, within 10 ps. At the slow corner that is about twice as much.
-set memory_clock_lead 60
+# The memories need 50 ps of hold on every input at every corner, so each is
+# clocked ahead of the registers that drive it, until the hold slack of its
+# write and read sides is level within 10 ps. Extracted wires brought the
+# memories' clocks up to 38 ps earlier at SS and 24 ps at FF than the
+# tree's estimate (R15, the conditioner's north-west macro at the end of a
+# 133 um clock wire), which only the read side loses, so its slack counts
+# with that much less.
+set memory_read_allowance {slow 40 fast 25}
 set memory_clock_tolerance 10
 set hold_margin 10
 
 # Routing
 set routing_top_layer M6
 set route_adjustment 0.25
-# Each input of the conditioner takes some 30 ps of hold buffers at FF,
-# which cost about 200 ps at SS until the ECO swaps in faster cells. In the
-# two-lane outline (R15) that left the configuration chain's inputs 44.7 ps
-# short at global route, so detailed routing starts from -60 ps here.
-set route_start_slack -60
+set route_start_slack -40

@@ -265,10 +265,14 @@ proc place_level_hook {} {
 }
 
 # Clock tree
-# The memories need 50 ps of hold on every input at every corner, so they
-# are clocked 60 ps ahead of the registers that drive them at the fast
-# corner, within 10 ps. At the slow corner that is about twice as much.
-set memory_clock_lead 60
+# The memories need 50 ps of hold on every input at every corner, so each is
+# clocked ahead of the registers that drive it, until the hold slack of its
+# write and read sides is level within 10 ps. Extracted wires brought the
+# memories' clocks up to 38 ps earlier at SS and 24 ps at FF than the
+# tree's estimate (R15, the conditioner's north-west macro at the end of a
+# 133 um clock wire), which only the read side loses, so its slack counts
+# with that much less.
+set memory_read_allowance {slow 40 fast 25}
 set memory_clock_tolerance 10
 set hold_margin 10
 # The spine is driven by BUFx24 repeaters, which take 110 um of band wire

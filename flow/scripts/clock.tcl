@@ -30,13 +30,7 @@ proc mean_arrival {pin_names corner_name} {
 # Earliest, mean and latest arrival at the registers' clock pins, by corner
 proc report_register_clocks {file_name} {
   global corners
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-      lappend pins [$inst getName]/CLK
-    }
-  }
+  set pins [register_clock_pins]
   set report [open $file_name w]
   puts $report [format "%-8s %8s %8s %8s %8s %8s" corner registers earliest mean latest spread]
   foreach corner_name $corners {

@@ -70,6 +70,37 @@ proc partition_clock {partition} {
   return [list $port $mean $count]
 }
 
+# Clock pins of the level's own registers
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend pins [string map {[ \[ ] \]} [$inst getName]]/CLK
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival over the registers of every level, less that of the
+# top's own registers. A partition's registers arrive at its view's mean
+# after its clk pin, and the command given returns the pin's arrival less
+# the top's mean for an instance and its view's port register mean.
+proc flat_offset {pin_offset} {
+  global partitions
+  set registers [llength [register_clock_pins]]
+  set weighted 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $partitions} {
+      lassign [partition_clock $master] port mean count
+      set weighted [expr {$weighted + $count * ([{*}$pin_offset $inst $port] + $mean)}]
+      incr registers $count
+    }
+  }
+  return [expr {$weighted / $registers}]
+}
+
 # Margin of the top's inputs against flat timing
 # Flat timing counts the top's port budgets from the mean clock arrival at
 # every level's registers, and the top's own sign-off from the top's own.
@@ -78,26 +109,11 @@ proc partition_clock {partition} {
 # the spine builds them. The clock tree stage measures it and keeps it in
 # the database for the later stages.
 proc flat_margin {} {
-  global partitions
-  set block [ord::get_db_block]
-  set kept [odb::dbDoubleProperty_find $block flat_margin]
+  set kept [odb::dbDoubleProperty_find [ord::get_db_block] flat_margin]
   if {$kept ne "NULL"} {
     return [$kept getValue]
   }
-  set own 0
-  set registers 0
-  set weighted 0.0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $partitions} {
-      lassign [partition_clock $master] port mean count
-      set weighted [expr {$weighted + $count * ($mean - $port)}]
-      incr registers $count
-    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-      incr own
-    }
-  }
-  return [expr {$weighted / ($own + $registers)}]
+  return [flat_offset {apply {{inst port} {expr {-$port}}}}]
 }
 
 # Reads the flow SDC and stops on any warning, such as a name that matches nothing.

@@ -23,10 +23,13 @@ report_corner_slack $reports/5_route_global.txt
 # Repair on global-route parasitics
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-# Hold is repaired with 15 ps more than the level's margin. Extracted hold
-# came out 15 to 25 ps under the global-route estimate at FF on R7's
-# partitions, and the ECO that mended it left spacing markers.
-repair_timing -hold -hold_margin [expr {$hold_margin + 15}] -max_utilization $max_utilization
+# Hold is repaired with 8 ps more than the level's margin. Away from the
+# memories, extracted hold came out at most 6.9 ps under the repaired
+# global-route estimate on the two-lane levels (R15: tile 0.9 ps at FF and
+# 6.9 at SS, conditioner 4.6 at FF, top 5.2 at FF). The 15 ps kept before
+# came from R7's four-lane partitions and put a buffer on nearly every scan
+# hop.
+repair_timing -hold -hold_margin [expr {$hold_margin + 8}] -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt

@@ -17,8 +17,14 @@ if {$flop_count < $scan_chains} {
   error "only $flop_count scan flops for $scan_chains chains"
 }
 
-# Each chain takes a band of equal count, from south to north, and runs
-# through it from west to east in columns, up and down in turn.
+# Each chain takes a band of equal count, from south to north. In the band
+# it runs through the flops of one clock net (a clock gate's output, or the
+# ungated clock) after another, each from west to east in columns, up and
+# down in turn. A hop between two clock nets crosses two branches of the
+# tree, up to 50 ps apart at FF, and needed several hold buffers, where a
+# hop within one net's cluster needs none. Stitched by location alone, the
+# two-lane tile had a hold buffer on nearly every hop (R15: 5,059 of 8,054
+# hold buffers).
 set column_width [expr {4 * $units}]
 set scan_report [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -28,9 +34,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop $band {
     lassign $flop name x y inst
     set column [expr {$x / $column_width}]
-    lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    lappend keyed [list $inst $clock_net $column [expr {$column % 2 ? -$y : $y}]]
   }
-  set order [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+  set order [lmap flop [lsort -dictionary -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] \
+    {lindex $flop 0}]
   if {[llength $order] > $scan_chain_limit} {
     error "scan chain $chain has [llength $order] flops, over $scan_chain_limit"
   }
