@@ -402,3 +402,81 @@ and the accumulators, and the BIST length.
      - minor
      - The interface and the specification allow 2 or 4.
      - Synthesis and the testbench at both lane counts.
+
+Review of the two-lane first pass
+---------------------------------
+
+The first full pass at two lanes (R15) was read at its README, its record,
+its three layout pictures, the level files of the tile and the conditioner,
+the clock tree, route and ECO scripts, the conditioner's port constraints
+and the pending list. The rows below are what R16 changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``u_ram_b1e`` read data misses hold by 8.9 ps at SS on 31 capture
+       registers behind their clock gate. The clock tree stage held each
+       memory 60 ps ahead of its registers at FF, while the lead roughly
+       doubles at SS and the memory's one view keeps its clock to output.
+       The extracted clock of that far memory came 38 ps earlier at SS than
+       the stage's estimate.
+     - serious
+     - The clock tree stage sets each memory's clock where the worst hold
+       slack of its write side and of its read side, over SS and FF, is
+       level, with the read side counted 40 ps (SS) and 25 ps (FF) short
+       for the estimate. It prints each memory's lead and window edges at
+       both corners and stops where a side stays under the hold margin.
+     - ``4_cts_memories.txt`` of each level, the conditioner's whole run
+       and flat hold at SS (R16).
+   * - G2
+     - Every partition input had a hold budget of 0 outside, so the
+       conditioner's inputs took about 30 ps of hold buffers at FF, about
+       200 ps at SS, and the route gate was loosened to -60 ps.
+     - serious
+     - Chain outputs hold 30 ps past their mean and chain inputs count on
+       18 ps, derived under "Hold budgets" in the partition budgets. The
+       conditioner's route gate is back at -40 ps.
+     - Hold buffers by class before and after, each level's whole run and
+       flat hold (R16).
+   * - G3
+     - The route stage repaired hold with 15 ps beyond the level's margin
+       and put a buffer on nearly every scan hop (5,059 of 8,054 hold
+       buffers in R15's tile).
+     - moderate
+     - The extra margin is 8 ps, the most that extracted hold fell below
+       the global-route estimate on R15's levels away from the memories.
+       The chains run through one clock net after another, since hops
+       between clock branches were what needed the buffers.
+     - Hold buffers by class in the R16 record, flat hold in ``shift``
+       and the tile's routing (R16).
+   * - G4
+     - The tile's port skew is 39.8 ps against 44.5, where four lanes had
+       29.1 ps.
+     - watch
+     - None in R16. In the conditioner the leaf of the west port registers
+       takes 70.6 ps at FF and 72.2 ps at SS, a wire delay that does not
+       slow down at SS as the rest of the tree does, so the port registers
+       cannot stand at the mean at both corners. The tile's port taps were
+       left as they are.
+     - The tile's whole run (R16).
+   * - G5
+     - The boundary cases of the two-lane review were not in the bench: a
+       configuration packet one cycle before and at the end of its hold,
+       and a last sample one cycle before and on the window period.
+     - serious
+     - ``test=boundary`` checks each transfer to the cycle at both lane
+       counts, and every report against the model.
+     - ``test=boundary`` in the bench of both lane counts, in CI.
+   * - G6
+     - The clock tree stage and the views' estimate repeated one loop for
+       the flat input margin.
+     - minor
+     - One procedure (``flat_offset``) serves both.
+     - The top's clock tree log, which prints both figures (R16).

@@ -291,7 +291,7 @@ estimates:
   delays with a derate of 10%, twice that of the cells (clock to output
   218 ps, 240 ps derated),
 - the 50 ps hold required at every memory input, and the memories' clock,
-  which runs about 60 ps ahead of their registers at FF to meet it,
+  which runs 25 to 70 ps ahead of their registers at FF to meet it,
 - the memories' power (2.5 mW for each ``fakeram_256x64``, 4.0 mW for each
   ``fakeram_256x128`` and 1.5 mW for the power map, as given to sign-off)
   and so the block's power and IR drop near the memories,

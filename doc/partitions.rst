@@ -105,8 +105,8 @@ views, because their arcs already contain the partition's clock latency,
 and OpenSTA would apply it a second time at the top. The table below is
 generated from the views of the named run. The minimum is the earliest
 register or memory clock pin with the early derate, and the maximum is the
-latest with the late derate. Note that the memories are clocked about 60 ps
-ahead of their registers at FF and about twice that at SS, which widens the
+latest with the late derate. Note that the memories are clocked 25 to 70 ps
+ahead of their registers at FF and 50 to 115 ps at SS, which widens the
 spread between the two figures.
 
 .. include:: insertion_delays.inc

@@ -594,7 +594,7 @@ are small enough. A group of 32 registers then reaches them up to 65 ps
 before the large groups, over its shorter wires, so it gets one delay buffer
 in front of its group buffer for each 30 ps of the gap. The memories take
 their clocks higher on the tree than their interface registers, as described
-under "Budgets", and are held 60 ps ahead of them at FF.
+under "Budgets".
 
 The port registers get branches of their own. Port budgets count from the
 mean arrival at all registers, and sign-off times each corner in a session
@@ -1073,9 +1073,16 @@ sign-off. Their clock to output is 218 ps (240 ps derated) and they need
 50 ps of hold on every input. The functional memory paths run from a register
 right at the macro pins and end in a register at the read-data pins, so they
 keep more than 50 ps of setup slack even with the BIST multiplexers in front
-of the input registers. The macros are clocked about 60 ps ahead of their
-interface registers, which the write side's slack of about 400 ps allows, so
-the hold requirement is met without some 900 hold buffers.
+of the input registers. Each macro is clocked ahead of its interface
+registers, which the write side's setup slack of about 400 ps allows, so
+the hold requirement is met without some 900 hold buffers. The lead has a
+window at each corner. The write side's hold gives its lower edge, and the
+read side's hold, at the capture registers next to the read-data pins, its
+upper edge. Because the macro's one view gives the same clock to output at
+every corner while the registers' clocks slow down at SS, the write side
+binds at FF and the read side at SS. The clock tree stage sets each macro's
+clock where the worse slack of the two sides is largest, over both corners,
+which puts the leads near 30 to 70 ps at FF and 50 to 115 ps at SS.
 
 Latency
 -------

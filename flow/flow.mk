@@ -84,7 +84,7 @@ $(STAMPS)/route.md5: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,route,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/route.tcl $(BUILD)/4_cts.odb)
 
 $(STAMPS)/eco.md5: $(BUILD)/5_route.odb FORCE
-	$(call stamp,eco,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl $(BUILD)/5_route.odb $(BUILD)/5_route.spef)
+	$(call stamp,eco,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/eco_route.tcl flow/scripts/held_route.tcl $(BUILD)/5_route.odb $(BUILD)/5_route.spef)
 
 $(STAMPS)/finish.md5: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,finish,$(OPENROAD_FILES) $(SDC_FILES) flow/scripts/clock.tcl flow/scripts/finish.tcl $(BUILD)/5_eco.odb)

@@ -113,11 +113,7 @@ if {$electrical_violations} {
   set repair_needed 1
 }
 
-proc destroy_wire {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+source flow/scripts/held_route.tcl
 
 # A change that does not route clean, or a repair that stops, is dropped,
 # and the routed database with the swaps alone stands, with its misses left
@@ -135,6 +131,11 @@ proc drop_change {failure} {
   file copy -force $build/$fallback.odb $build/5_eco.odb
   file copy -force $build/$fallback.def $build/5_eco.def
   file copy -force $build/5_route.spef $build/5_eco.spef
+  # The copies keep their source's date, which make would take for an
+  # out-of-date stage.
+  foreach name {5_eco.odb 5_eco.def 5_eco.spef} {
+    file mtime $build/$name [clock seconds]
+  }
   exit 0
 }
 
@@ -323,41 +324,30 @@ if {$repair_needed} {
     }
   }
 
-  # Held wires
-  # The router routes again every net that it reads as a signal net, wired
-  # or not. Every other wired net is therefore handed over as a special net,
-  # its wire detached and copied as special wires, which the router takes
-  # for fixed shapes. Its guides are taken off meanwhile, because the
-  # router stops on guides of a special net (DRT-0218).
-  set held [dict create]
+  # Nets near the changed cells
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || ![dict size $areas]} {
       continue
     }
-    set shapes {}
     set near 0
     set paths [odb::dbWirePathItr]
     $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          set via_box [$via getBBox]
-          lappend shapes [list $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
           set routing_level [[$via getBottomLayer] getRoutingLevel]
         } else {
-          set layer [$shape getTechLayer]
-          lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          set routing_level [$layer getRoutingLevel]
+          set routing_level [[$shape getTechLayer] getRoutingLevel]
         }
-        if {$near || $routing_level > 3 || ![dict size $areas]} {
+        if {$routing_level > 3} {
           continue
         }
         set x1 [$shape xMin]
@@ -382,99 +372,87 @@ if {$repair_needed} {
     if {$near} {
       destroy_wire $net
       lappend routed_nets $net
-      continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      odb::dbSBox_create $special_wire {*}$shape NONE
-    }
-    dict set held $net [list $wire $guides]
   }
   set nearby_nets [expr {[llength $routed_nets] - $changed_nets}]
-  puts "ECO: $changed_nets changed nets and $nearby_nets nets near changed cells to route, [dict size $held] wires held"
-  set listing [open $reports/5_eco_nets.txt w]
-  foreach net $routed_nets {
-    puts $listing [$net getName]
-  }
-  close $listing
+  puts "ECO: $changed_nets changed nets and $nearby_nets nets near changed cells to route"
 
-  # Access points
-  # Once nets are special, the access points that the route stage left in
-  # the database crash the router as it writes its own (in
-  # dbITerm::setAccessPoint), so they are cleared first.
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  # Detailed route of the changed and nearby nets
-  # A pin without access point (DRT-1231) can only be on one of these nets,
-  # since the others are not routed, and it counts as a failed route.
-  utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  set violations [detailed_route_num_drvs]
-
-  # Held wires back
-  dict for {net record} $held {
-    lassign $record wire guides
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-    destroy_wire $net
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-    }
-  }
-
-  # Markers on the routed nets
+  # Markers of the router's checker on a database, each as its nets' names
   # The router treats the held wires as fixed special wiring and does not
   # count its spacing to them. On R7 every marker of sign-off's routing check
   # (37 on the tile, 196 of 203 on the conditioner) touched a net that the
   # ECO had routed, against none after the route stage. The router's checker
-  # runs again on the whole result, in a session of its own: run in this one
-  # it still saw the held wires as special and found no marker on R10's
-  # tile, where sign-off found 38 violations, each on a net that the ECO had
-  # routed, and a session of its own found them. A marker on a routed net
-  # fails the change.
-  set routed_names [lmap net $routed_nets {$net getName}]
-  write_db $build/5_eco_check.odb
-  set ::env(CHECK_DATABASE) $build/5_eco_check.odb
-  set ::env(CHECK_REPORT) $reports/5_eco_check.rpt
-  file delete $reports/5_eco_check.rpt
-  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_check.tcl \
-      > $reports/5_eco_check.log 2>@1} message] || ![file exists $reports/5_eco_check.rpt]} {
-    drop_change "the router's checker did not run on the result, see 5_eco_check.log"
+  # therefore runs again on the whole result, in a session of its own: run in
+  # this one it still saw the held wires as special and found no marker on
+  # R10's tile, where sign-off found 38 violations, each on a net that the
+  # ECO had routed, and a session of its own found them.
+  proc checker_markers {database} {
+    global reports
+    set ::env(CHECK_DATABASE) $database
+    set ::env(CHECK_REPORT) $reports/5_eco_check.rpt
+    file delete $reports/5_eco_check.rpt
+    if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_check.tcl \
+        > $reports/5_eco_check.log 2>@1} message] || ![file exists $reports/5_eco_check.rpt]} {
+      drop_change "the router's checker did not run on the result, see 5_eco_check.log"
+    }
+    return [lmap {match sources} [regexp -all -inline {srcs: ([^\n]*)} [exec cat $reports/5_eco_check.rpt]] {
+      lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}
+    }]
   }
-  file delete $build/5_eco_check.odb
-  set eco_markers 0
-  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [exec cat $reports/5_eco_check.rpt]] {
-    foreach source [regexp -all -inline {net:(\S+)} $sources] {
-      if {[string match net:* $source] && [string range $source 4 end] in $routed_names} {
-        incr eco_markers
-        break
+
+  # Markers that touch a net of the list, each as its nets' names
+  proc touching {markers names} {
+    set found {}
+    foreach marker $markers {
+      foreach name $marker {
+        if {$name in $names} {
+          lappend found $marker
+          break
+        }
       }
     }
+    return $found
   }
-  puts "ECO: $eco_markers checker markers on routed nets"
+
+  # Routing
+  # A marker on a net that the ECO routed fails the change. Where the first
+  # route leaves one, the nets of every such marker, its held neighbour too,
+  # lose their wires and are routed again in a session of its own, which
+  # writes the ECO's database. Rerouted in this session, the neighbour
+  # stopped the router on its guides (DRT-0218 on R16's tile, where the
+  # first route had left one corner spacing marker), and so did a whole new
+  # global and detailed route.
+  set routed_names [lmap net $routed_nets {$net getName}]
+  lassign [route_unwired_nets $reports] route_failed message output violations
+  write_db $build/5_eco_check.odb
+  set marked [touching [checker_markers $build/5_eco_check.odb] $routed_names]
+  puts "ECO: [llength $marked] checker markers on routed nets"
+  set second_route 0
+  if {!$route_failed && $violations == 0 && [llength $marked]} {
+    set second_route 1
+    set names [lsort -unique [concat {*}$marked]]
+    set listing [open $reports/5_eco_second_nets.txt w]
+    puts $listing [join $names \n]
+    close $listing
+    set ::env(ECO_DATABASE) $build/5_eco_check.odb
+    set ::env(ECO_NETS) $reports/5_eco_second_nets.txt
+    set ::env(ECO_OUTPUT) $build/5_eco
+    set route_failed [catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_route.tcl \
+        > $reports/5_eco_second.log 2>@1} message]
+    set output [exec cat $reports/5_eco_second.log]
+    set violations 0
+    regexp {ECO second route: ([0-9]+) violations} $output -> violations
+    if {!$route_failed} {
+      lappend routed_names {*}$names
+      set marked [touching [checker_markers $build/5_eco.odb] $routed_names]
+      puts "ECO: [llength $marked] checker markers on routed nets after the second route"
+    }
+  }
+  file delete $build/5_eco_check.odb
+  set eco_markers [llength $marked]
+  set listing [open $reports/5_eco_nets.txt w]
+  puts $listing [join $routed_names \n]
+  close $listing
 
   # Outcome
   set failure ""
@@ -487,9 +465,9 @@ if {$repair_needed} {
     set failure "$violations routing violations after the ECO, see 5_eco_drc.rpt"
   } elseif {$eco_markers > 0} {
     set failure "$eco_markers checker markers on routed nets after the ECO, see 5_eco_check.rpt"
-  } elseif {[check_antennas -report_file $reports/5_eco_antennas.txt]} {
+  } elseif {!$second_route && [check_antennas -report_file $reports/5_eco_antennas.txt]} {
     set failure "antenna violations after the ECO, see 5_eco_antennas.txt"
-  } elseif {![design_is_routed -verbose]} {
+  } elseif {!$second_route && ![design_is_routed -verbose]} {
     set failure "nets left unrouted after the ECO"
   }
 
@@ -499,6 +477,16 @@ if {$repair_needed} {
     drop_change $failure
   }
   file delete $reports/5_eco_failed.txt
+
+  # The second route's session wrote the database, its DEF and SPEF, and the
+  # finish stage times them.
+  if {$second_route} {
+    foreach name {5_eco_after.txt 5_eco_paths.txt 5_eco_hold_paths.txt 5_eco_cells.txt} {
+      file delete $reports/$name
+    }
+    puts "ECO: 5_eco.odb is the second route's, timed in the finish stage"
+    exit 0
+  }
   global_connect
 
   # Database before extraction, which drops the router's patches
