@@ -417,36 +417,48 @@ if {$repair_needed} {
   # Routing
   # A marker on a net that the ECO routed fails the change. Where the first
   # route leaves one, the nets of every such marker, its held neighbour too,
-  # lose their wires and are routed again in a session of its own, which
-  # writes the ECO's database. Rerouted in this session, the neighbour
-  # stopped the router on its guides (DRT-0218 on R16's tile, where the
-  # first route had left one corner spacing marker), and so did a whole new
-  # global and detailed route.
+  # lose their wires and are routed again in a session of its own, up to
+  # three times. On R16's conditioner the first route left 21 markers and
+  # the next 3. Rerouted in this session, the neighbour stopped the router
+  # on its guides (DRT-0218 on R16's tile, where the first route had left
+  # one corner spacing marker), and so did a whole new global and detailed
+  # route.
   set routed_names [lmap net $routed_nets {$net getName}]
   lassign [route_unwired_nets $reports] route_failed message output violations
   write_db $build/5_eco_check.odb
   set marked [touching [checker_markers $build/5_eco_check.odb] $routed_names]
   puts "ECO: [llength $marked] checker markers on routed nets"
   set second_route 0
-  if {!$route_failed && $violations == 0 && [llength $marked]} {
+  set round_database $build/5_eco_check.odb
+  for {set round 2} {$round <= 4 && !$route_failed && $violations == 0 && [llength $marked]} {incr round} {
     set second_route 1
     set names [lsort -unique [concat {*}$marked]]
-    set listing [open $reports/5_eco_second_nets.txt w]
+    set listing [open $reports/5_eco_round${round}_nets.txt w]
     puts $listing [join $names \n]
     close $listing
-    set ::env(ECO_DATABASE) $build/5_eco_check.odb
-    set ::env(ECO_NETS) $reports/5_eco_second_nets.txt
-    set ::env(ECO_OUTPUT) $build/5_eco
+    set ::env(ECO_DATABASE) $round_database
+    set ::env(ECO_NETS) $reports/5_eco_round${round}_nets.txt
+    set ::env(ECO_OUTPUT) $build/5_eco_round$round
     set route_failed [catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_route.tcl \
-        > $reports/5_eco_second.log 2>@1} message]
-    set output [exec cat $reports/5_eco_second.log]
+        > $reports/5_eco_round$round.log 2>@1} message]
+    set output [exec cat $reports/5_eco_round$round.log]
     set violations 0
     regexp {ECO second route: ([0-9]+) violations} $output -> violations
-    if {!$route_failed} {
-      lappend routed_names {*}$names
-      set marked [touching [checker_markers $build/5_eco.odb] $routed_names]
-      puts "ECO: [llength $marked] checker markers on routed nets after the second route"
+    if {$route_failed || $violations > 0} {
+      break
     }
+    lappend routed_names {*}$names
+    set round_database $build/5_eco_round$round.odb
+    set marked [touching [checker_markers $round_database] $routed_names]
+    puts "ECO: [llength $marked] checker markers on routed nets after round $round"
+  }
+  if {$second_route && !$route_failed && $violations == 0 && ![llength $marked]} {
+    foreach extension {odb def spef} {
+      file rename -force [file rootname $round_database].$extension $build/5_eco.$extension
+    }
+  }
+  foreach name [glob -nocomplain $build/5_eco_round*.odb $build/5_eco_round*.def $build/5_eco_round*.spef] {
+    file delete $name
   }
   file delete $build/5_eco_check.odb
   set eco_markers [llength $marked]

@@ -1,4 +1,4 @@
-# Second detailed route of an ECO, in a session of its own (run by eco.tcl)
+# Another detailed route of an ECO's marked nets, in a session of its own (run by eco.tcl)
 
 source flow/scripts/kit.tcl
 read_db $::env(ECO_DATABASE)
