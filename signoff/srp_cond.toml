@@ -39,9 +39,10 @@ model = ["tb/models/fakeram_256x128.sv", "tb/models/srp_fakeram_model.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv", "tb/models/srp_fakeram_model.sv"]
 
-# Partition budgets: 60% of the period outside on each side of a channel.
-# Chain inputs count on 18 ps of hold outside (2.0%), which the chain
-# outputs of the neighbouring level give.
+# Partition budgets: 60% of the period outside on each side of a channel,
+# 40% in shift. Chain inputs count on 18 ps of hold outside in every mode
+# (2.0% of 889 ps, 0.18% of 10 ns), which the chain outputs of the
+# neighbouring level give.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
@@ -51,7 +52,7 @@ output_pct = [0.0, 60.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.2, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
