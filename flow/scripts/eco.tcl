@@ -90,6 +90,50 @@ for {set round 0} {$round < 10} {incr round} {
 puts "ECO: $swaps cells swapped to faster threshold voltages in place"
 report_corner_slack $reports/5_eco_swapped.txt
 
+# Slew and capacitance misses
+# The driver of a net over its limit is first swapped to a faster flavour in
+# place as well. On R16's top a BUFx3 in LVT drove 169 um of wire to the
+# east region with 327 ps at its far pin, over the 320 ps limit, and the
+# repair that would have buffered it was dropped for a checker marker.
+proc limit_violators {check} {
+  utl::redirectStringBegin
+  report_check_types $check -violators
+  set text [utl::redirectStringEnd]
+  return [lmap {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin
+  }]
+}
+
+set changes [dict create]
+foreach check {-max_slew -max_capacitance} {
+  foreach pin_name [limit_violators $check] {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    set master [faster_master $inst]
+    if {$master ne "" && ![dict exists $changes [$inst getName]]} {
+      dict set changes [$inst getName] [list $inst [$inst getMaster] $master]
+    }
+  }
+}
+dict for {name change} $changes {
+  [lindex $change 0] swapMaster [lindex $change 2]
+}
+if {[dict size $changes] && [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]] < $hold_floor} {
+  dict for {name change} $changes {
+    [lindex $change 0] swapMaster [lindex $change 1]
+  }
+  set changes [dict create]
+}
+puts "ECO: [dict size $changes] drivers of nets over a slew or capacitance limit swapped in place"
+incr swaps [dict size $changes]
+
 # The swaps stand on their own, and a repair below that is dropped falls
 # back to them.
 set fallback 5_route
