@@ -17,6 +17,22 @@ foreach corner_name $corners {
   read_spef -corner $corner_name $build/5_route.spef
 }
 read_constraints_again $build/5_route.spef
+
+# Flat margin of the top's inputs, measured again on the extracted tree
+# The estimate of the clock tree stage was 15.3 ps on R16's top, where flat
+# timing then counted the inputs from a reference 30.6 ps after the top's own
+# mean and missed setup by 2.6 ps on out_ready. The SDC is read again with
+# the margin measured here, so that repair sees what flat timing will.
+if {[llength $partitions]} {
+  set own_mean [mean_arrival [register_clock_pins] slow]
+  set extracted_margin [flat_offset [list apply {{own_mean inst port} {
+    expr {[clock_arrival [$inst getName]/clk slow] - $own_mean}
+  }} $own_mean]]
+  puts [format "Flat margin: %.1f ps from the tree, %.1f ps extracted (top %.1f ps at SS)" \
+    [flat_margin] $extracted_margin $own_mean]
+  [odb::dbDoubleProperty_find $block flat_margin] setValue [expr {max(0.0, $extracted_margin)}]
+  read_constraints_again $build/5_route.spef
+}
 report_corner_slack $reports/5_eco_before.txt
 
 # Margins
