@@ -434,7 +434,7 @@ and the pending list. The rows below are what R16 changed for each finding.
        for the estimate. It prints each memory's lead and window edges at
        both corners and stops where a side stays under the hold margin.
      - ``4_cts_memories.txt`` of each level, the conditioner's whole run
-       and flat hold at SS (R16).
+       (hold +25.9 ps at SS) and flat hold at SS (+37.7 ps) in R16.
    * - G2
      - Every partition input had a hold budget of 0 outside, so the
        conditioner's inputs took about 30 ps of hold buffers at FF, about
@@ -443,8 +443,9 @@ and the pending list. The rows below are what R16 changed for each finding.
      - Chain outputs hold 30 ps past their mean and chain inputs count on
        18 ps, derived under "Hold budgets" in the partition budgets. The
        conditioner's route gate is back at -40 ps.
-     - Hold buffers by class before and after, each level's whole run and
-       flat hold (R16).
+     - Hold buffers by class before and after (inputs: tile 480 to 292,
+       conditioner 585 to 459), each level's whole run and flat hold
+       (+7.9 ps at FF) in R16.
    * - G3
      - The route stage repaired hold with 15 ps beyond the level's margin
        and put a buffer on nearly every scan hop (5,059 of 8,054 hold
@@ -454,8 +455,9 @@ and the pending list. The rows below are what R16 changed for each finding.
        the global-route estimate on R15's levels away from the memories.
        The chains run through one clock net after another, since hops
        between clock branches were what needed the buffers.
-     - Hold buffers by class in the R16 record, flat hold in ``shift``
-       and the tile's routing (R16).
+     - Hold buffers by class in the R16 record (scan hops: tile 5,059 to
+       888, conditioner 4,265 to 90), flat hold in ``shift`` (+7.9 ps) and
+       the tile's routing, with no overflow (R16).
    * - G4
      - The tile's port skew is 39.8 ps against 44.5, where four lanes had
        29.1 ps.
@@ -465,7 +467,7 @@ and the pending list. The rows below are what R16 changed for each finding.
        slow down at SS as the rest of the tree does, so the port registers
        cannot stand at the mean at both corners. The tile's port taps were
        left as they are.
-     - The tile's whole run (R16).
+     - The tile's whole run: 40.4 ps in R16.
    * - G5
      - The boundary cases of the two-lane review were not in the bench: a
        configuration packet one cycle before and at the end of its hold,
@@ -479,4 +481,6 @@ and the pending list. The rows below are what R16 changed for each finding.
        the flat input margin.
      - minor
      - One procedure (``flat_offset``) serves both.
-     - The top's clock tree log, which prints both figures (R16).
+     - The top's clock tree log, which prints both figures: 27.0 ps from
+       the views and 15.3 ps on the tree (R16). The ECO repeats the call
+       with extracted parasitics (25.3 ps).

@@ -437,6 +437,60 @@ macros excluded.
      - 0
      - 0
      - 977
+   * - R16a
+     - ``srp_tile``
+     - two lanes, detailed route and ECO (flow extraction); the second route of the marked nets in the ECO's own session stopped (DRT-0218), the ECO dropped
+     - +27.7
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 0
+     - not kept
+   * - R16
+     - ``srp_tile``
+     - two lanes, hold closure, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,458
+   * - R16
+     - ``srp_cond``
+     - two lanes, hold closure, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,496
+   * - R16a
+     - ``srp_top``
+     - two lanes, first ECO dropped for a checker marker; SIGNOFF FAIL on one slew (327 ps against 320)
+     - +27.7
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 953
+   * - R16b
+     - ``srp_top``
+     - two lanes, slew fixed by a swap in the ECO; SIGNOFF PASS, flat setup -2.6 ps on ``out_ready``
+     - +28.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 953
+   * - R16
+     - ``srp_top``
+     - two lanes, ECO against the extracted flat margin, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 953
 
 Records
 -------
@@ -471,3 +525,6 @@ Records
 - ``r15_two_lane_first_pass.rst``: the first full pass of the two-lane
   configuration, its derived outline, the three stops on the way (R15a to
   R15c) and their fixes.
+- ``r16_two_lane_closure.rst``: the two-lane hold misses by class, the
+  memory clock windows, the boundary hold budgets, the scan order by clock
+  net, the ECO's routes in sessions of their own, and R16.

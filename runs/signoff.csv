@@ -18,18 +18,18 @@ srp_cond-lanes2,bench_bist_cycles,2826
 srp_cond-lanes2,bench_lanes,2
 srp_cond-lanes2,bench_latency_cycles,32847
 srp_cond-lanes2,bench_window_cycles,32768
-srp_cond-lanes2,cell_area_um2,3851.66
+srp_cond-lanes2,cell_area_um2,3496.33
 srp_cond-lanes2,core_area_um2,11072.6
 srp_cond-lanes2,die_area_um2,11561.4
 srp_cond-lanes2,excepted_endpoints,0
 srp_cond-lanes2,exceptions,8
-srp_cond-lanes2,hold_slack_ns,-0.008913
+srp_cond-lanes2,hold_slack_ns,0.008722
 srp_cond-lanes2,period_ns,0.889
-srp_cond-lanes2,power_mw,24.828
-srp_cond-lanes2,setup_slack_ns,0.010098
+srp_cond-lanes2,power_mw,24.84
+srp_cond-lanes2,setup_slack_ns,0.014912
 srp_cond-lanes2,synth_cells,21167
 srp_cond-lanes2,timed_endpoints,20414
-srp_cond-lanes2,wire_length_um,138816
+srp_cond-lanes2,wire_length_um,133551
 srp_tile,bench_bist_cycles,2826
 srp_tile,bench_latency_cycles,16463
 srp_tile,bench_window_cycles,16384
@@ -49,18 +49,18 @@ srp_tile-lanes2,bench_bist_cycles,2826
 srp_tile-lanes2,bench_lanes,2
 srp_tile-lanes2,bench_latency_cycles,32847
 srp_tile-lanes2,bench_window_cycles,32768
-srp_tile-lanes2,cell_area_um2,4876.57
+srp_tile-lanes2,cell_area_um2,4457.72
 srp_tile-lanes2,core_area_um2,9795.31
 srp_tile-lanes2,die_area_um2,10265.8
 srp_tile-lanes2,excepted_endpoints,44
 srp_tile-lanes2,exceptions,10
-srp_tile-lanes2,hold_slack_ns,0.011103
+srp_tile-lanes2,hold_slack_ns,0.0086
 srp_tile-lanes2,period_ns,0.889
-srp_tile-lanes2,power_mw,19.6421
-srp_tile-lanes2,setup_slack_ns,0.009645
+srp_tile-lanes2,power_mw,19.494
+srp_tile-lanes2,setup_slack_ns,0.027718
 srp_tile-lanes2,synth_cells,26067
 srp_tile-lanes2,timed_endpoints,33326
-srp_tile-lanes2,wire_length_um,123632
+srp_tile-lanes2,wire_length_um,111255
 srp_top,bench_bist_cycles,2826
 srp_top,bench_latency_cycles,16463
 srp_top,bench_window_cycles,16384
@@ -82,19 +82,20 @@ srp_top-lanes2,bench_bist_cycles,2826
 srp_top-lanes2,bench_lanes,2
 srp_top-lanes2,bench_latency_cycles,32847
 srp_top-lanes2,bench_window_cycles,32768
-srp_top-lanes2,cell_area_um2,977.108
+srp_top-lanes2,cell_area_um2,953.255
 srp_top-lanes2,core_area_um2,63526.2
+srp_top-lanes2,die_area_beyond_outline_um2,-661.884
 srp_top-lanes2,die_area_um2,64738.1
 srp_top-lanes2,excepted_endpoints,6
 srp_top-lanes2,exceptions,11
-srp_top-lanes2,hold_slack_ns,0.019707
+srp_top-lanes2,hold_slack_ns,0.00789
 srp_top-lanes2,latency_beyond_steering_cycles,79
 srp_top-lanes2,latency_spread_cycles,0
 srp_top-lanes2,max_delays_ns,0.889
 srp_top-lanes2,period_ns,0.889
-srp_top-lanes2,power_mw,111.575
-srp_top-lanes2,setup_slack_ns,0.04978
+srp_top-lanes2,power_mw,110.994
+srp_top-lanes2,setup_slack_ns,0.039397
 srp_top-lanes2,synth_cells,5645
 srp_top-lanes2,timed_endpoints,8426
 srp_top-lanes2,window_beyond_steering_cycles,0
-srp_top-lanes2,wire_length_um,85325.1
+srp_top-lanes2,wire_length_um,85864.3
