@@ -2,8 +2,8 @@
 #
 # LANES chooses the configuration of every target (flow/lanes.mk). The
 # default builds in build/ and signs off as srp_tile, srp_cond and srp_top.
-# make LANES=2 <target> builds in build/lanes2/ and signs off as
-# srp_tile-lanes2 and so on, in build/signoff/srp_tile-lanes2.
+# make LANES=4 <target> builds in build/lanes4/ and signs off as
+# srp_tile-lanes4 and so on, in build/signoff/srp_tile-lanes4.
 
 SHELL := /bin/bash
 LEVELS := srp_tile srp_cond srp_top
@@ -112,7 +112,7 @@ own-checks: flow-ci
 # and the hand-off views. Each step runs, and the target fails if any failed.
 # A sign-off run whose every miss stands in signoff/pending ends SIGNOFF OPEN
 # and passes here. Nothing but a level's own whole run writes its folder
-# under build/signoff (srp_tile, or srp_tile-lanes2 for LANES=2), and the
+# under build/signoff (srp_tile, or srp_tile-lanes4 for LANES=4), and the
 # top's run starts only after the partitions' runs have ended, since its
 # power and levels checks read their folders. Each whole run writes its
 # figures to runs/signoff.csv, which is committed with the record of the run.

@@ -1,5 +1,5 @@
 # Physical flow of one level: make -f flow/flow.mk LEVEL=srp_tile place
-# (LANES=2 builds the two-lane configuration in build/lanes2/)
+# (LANES=4 builds the four-lane configuration in build/lanes4/)
 
 include flow/lanes.mk
 LEVEL ?= srp_tile

@@ -1,6 +1,6 @@
 # Hand-off to chip integration: make -f flow/handoff.mk handoff
-# (LANES=2 hands off the two-lane configuration from build/lanes2/ and the
-# srp_*-lanes2 sign-off runs, into build/lanes2/handoff)
+# (LANES=4 hands off the four-lane configuration from build/lanes4/ and the
+# srp_*-lanes4 sign-off runs, into build/lanes4/handoff)
 
 include flow/lanes.mk
 PYTHON ?= python3

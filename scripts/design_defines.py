@@ -2,7 +2,7 @@
 """Copy of a design description with RTL defines added to the design and to its bench.
 
 For a configuration other than the default, for example:
-    design_defines.py designs/srp_tile.json build/lanes2/designs/srp_tile.json SRP_LANES=2
+    design_defines.py designs/srp_tile.json build/lanes4/designs/srp_tile.json SRP_LANES=4
 The copy is written only when its content changes.
 """
 

@@ -223,10 +223,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=["deliver", "check", "clocks"])
     parser.add_argument("--build-root", default="build",
-                        help="build folder of the configuration, as the flow and sign-off name it (build, build/lanes2)")
+                        help="build folder of the configuration, as the flow and sign-off name it (build, build/lanes4)")
     parser.add_argument("--layouts", help="folder of the levels' flow results (default: the build folder)")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the whole sign-off runs")
-    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes2")
+    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes4")
     parser.add_argument("--out", help="hand-off folder (default: handoff in the build folder)")
     parser.add_argument("--run", default="", help="run that made the layouts, such as R4")
     parser.add_argument("--table", default="doc/insertion_delays.inc", help="insertion delay table")

@@ -53,7 +53,7 @@ set blackbox_args {}
 foreach module $synth_blackboxes {
   lappend blackbox_args --blackboxed-module $module
 }
-# The defines of a configuration other than the default, such as SRP_LANES=2
+# The defines of a configuration other than the default, such as SRP_LANES=4
 set define_args {}
 if {[info exists ::env(RTL_DEFINES)]} {
   foreach define $::env(RTL_DEFINES) {

@@ -2,9 +2,9 @@ include = "signoff/srp_tile.limits.toml"
 name = "srp_tile$variant"
 design = "$design"
 
-# The default configuration. make LANES=2 gives the two-lane one, named
-# srp_tile-lanes2, with -D variant=-lanes2 -D build=build/lanes2
-# -D design=build/lanes2/designs/srp_tile.json (the copy that defines SRP_LANES=2).
+# The default configuration, two lanes. make LANES=4 gives the four-lane one,
+# named srp_tile-lanes4, with -D variant=-lanes4 -D build=build/lanes4
+# -D design=build/lanes4/designs/srp_tile.json (the copy that defines SRP_LANES=4).
 [vars]
 variant = ""
 build = "build"

@@ -18,7 +18,7 @@ foreach lib [lsort [glob $lib_dir/fakeram*.lib]] {
 }
 
 # RTL, with the defines of a configuration other than the default, such as
-# SRP_LANES=2
+# SRP_LANES=4
 set blackbox_args {}
 foreach module $synth_blackboxes {
   lappend blackbox_args --blackboxed-module $module

@@ -1,11 +1,11 @@
 // Mackenzie-SRP sizes and constants
 `ifndef SRP_LANES
-`define SRP_LANES 4
+`define SRP_LANES 2
 `endif
 
 package srp_pkg;
 
-  // Multiply lanes a tile, chosen at build time (make LANES=2)
+  // Multiply lanes a tile, chosen at build time (make LANES=4)
   localparam int LANES = `SRP_LANES;
   localparam int CHANNELS = 32;
   localparam int BINS = 64;

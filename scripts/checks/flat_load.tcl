@@ -7,7 +7,7 @@ source flow/scripts/kit.tcl
 suppress_msg 1212 1111 1140
 
 # The configuration: the sign-off runs are SIGNOFF_DIR/<level><SIGNOFF_VARIANT>
-# (srp_top, or srp_top-lanes2 for LANES=2), and the merged parasitics go to
+# (srp_top, or srp_top-lanes4 for LANES=4), and the merged parasitics go to
 # BUILD_ROOT/checks.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set variant [expr {[info exists ::env(SIGNOFF_VARIANT)] ? $::env(SIGNOFF_VARIANT) : ""}]

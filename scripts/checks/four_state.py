@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--root", default=".", help="project root holding design.json, rtl/ and tb/models")
     parser.add_argument("--work", default="build/checks/srp_top.four_state", help="folder for the copies and logs")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
-                        help="RTL define of the configuration, such as SRP_LANES=2")
+                        help="RTL define of the configuration, such as SRP_LANES=4")
     arguments = parser.parse_args()
 
     root = Path(arguments.root)

@@ -31,7 +31,7 @@ def drop(signoff, level, variant):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
-    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes2")
+    parser.add_argument("--variant", default="", help="suffix of the sign-off run names, such as -lanes4")
     arguments = parser.parse_args()
 
     # Each level's figure is its worst rail. A partition's cells see the

@@ -163,9 +163,9 @@ def main():
     parser.add_argument("--stage", default="3_place", help="database stage, for example 6_final")
     parser.add_argument("--database", help="database of the level, instead of the stage's")
     parser.add_argument("--work", help="folder for netlists, bench and logs")
-    parser.add_argument("--build", default="build", help="build folder of the configuration, such as build/lanes2")
+    parser.add_argument("--build", default="build", help="build folder of the configuration, such as build/lanes4")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
-                        help="define of the configuration, such as SRP_LANES=2")
+                        help="define of the configuration, such as SRP_LANES=4")
     arguments = parser.parse_args()
 
     level = arguments.level
