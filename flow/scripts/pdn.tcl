@@ -30,8 +30,62 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Every shape and supply pin must reach the grid.
+# Row pieces off the grid
+# A row piece between a macro's halo and the next keep-out can be narrower
+# than the strap pitch. Where a strap only grazes its end, pdngen drops the
+# strap's vias (PDN-0195) and the piece's rails and taps stay off the supply
+# (four lanes' conditioner, 1.9 um between its north macros). Such pieces go,
+# with their taps, and the grid is drawn again.
+proc unreached_row_pieces {block net} {
+  set report $::build/reports/2_2_pdn_$net.txt
+  if {![catch {check_power_grid -net $net -error_file $report} connected] && $connected} {
+    return {}
+  }
+  set units [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pieces {}
+  set shape {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer M[12]}
+  foreach {- west south east north} [regexp -all -inline $shape $text] {
+    lassign [lmap value [list $west $south $east $north] {expr {round($value * $units)}}] west south east north
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] <= $north && [$box yMax] >= $south \
+          && $row ni $pieces} {
+        lappend pieces $row
+      }
+    }
+  }
+  return $pieces
+}
+
 set_parasitics
+set block [ord::get_db_block]
+set pieces {}
+foreach net {VDD VSS} {
+  lappend pieces {*}[unreached_row_pieces $block $net]
+}
+if {[llength $pieces]} {
+  set removed 0
+  foreach row [lsort -unique $pieces] {
+    set box [$row getBBox]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] \
+          && [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    odb::dbRow_destroy $row
+  }
+  puts "Removed [llength [lsort -unique $pieces]] row pieces off the grid and their $removed taps"
+  pdngen -ripup
+  pdngen
+}
+
+# Every shape and supply pin must reach the grid.
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "$net has parts that do not reach the grid"
