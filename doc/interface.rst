@@ -310,25 +310,62 @@ report carries a count of 1, depending on which reaches ``out_data`` first.
 Latency and rate
 ----------------
 
+The block steers one window in the window period ``P`` = 65,536 / ``LANES``
+cycles, where ``LANES`` is the number of multiply lanes in a tile. The block
+is built with two lanes, so ``P`` is 32,768 cycles. A four-lane build
+(``LANES`` = 4) follows the same rules with its own ``P``, and its figures
+are given beside the two-lane ones below. The testbench prints the lane
+count of the block that it tests as ``lanes`` and the period as
+``window_cycles``.
+
 The latency is counted from the cycle in which a window's last sample is
 transferred to the first cycle in which its report is on ``out_data`` with
-``out_valid`` high. While ``out_ready`` is high it is exactly the same for
-every window, and at most one window period plus 96 cycles. The design
-gives the figure that the testbench prints as ``latency_cycles``.
+``out_valid`` high. While ``out_ready`` is high it is the same for every
+window, as given below, and the testbench prints it as ``latency_cycles``.
 
-The block steers one window in 65,536 / ``LANES`` cycles, the window period,
-where ``LANES`` is the number of multiply lanes in a tile (2 or 4, chosen
-when the block is built). A two-lane block has a window period of 32,768
-cycles and a latency of at most 32,864, and a four-lane block 16,384 and
-16,480. The testbench prints the lane count of the block that it tests as
-``lanes`` and the period as ``window_cycles``. Samples are
-taken at up to one a cycle, so a window can arrive in 2,048 cycles, and the
-block accepts the next window while the previous one is steered. The last
-sample of a window is taken no earlier than one window period after the last
-sample of the window before it, so the reports of back-to-back windows come
-exactly one window period apart. ``in_ready`` is low while a last sample
-would be too early, and it also falls for a few cycles after any sample of
-channel 31, bin 62, until the input buffer is empty.
+.. list-table:: Cycle counts (``T`` is the transfer of the latest window's last sample)
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Two lanes
+     - Four lanes
+   * - window period ``P``
+     - 65,536 / ``LANES``
+     - 32,768
+     - 16,384
+   * - latency, with ``out_ready`` high
+     - ``P`` + 79, the same for every window
+     - 32,847
+     - 16,463
+   * - latency limit
+     - ``P`` + 96
+     - 32,864
+     - 16,480
+   * - earliest transfer of the next window's last sample
+     - ``T + P``
+     - ``T`` + 32,768
+     - ``T`` + 16,384
+   * - configuration packet held until (see "Configuration")
+     - ``T + P`` + 128
+     - ``T`` + 32,896
+     - ``T`` + 16,512
+   * - BIST run (see "Memory BIST")
+     - under 12,000
+     - 2,826
+     - 2,826
+
+The testbench measured the latency and BIST figures in run R16 at two lanes
+and in run R14 at four, with a spread of 0 over every window.
+
+Samples are taken at up to one a cycle, so a window can arrive in 2,048
+cycles, and the block accepts the next window while the previous one is
+steered. The reports of back-to-back windows therefore come exactly ``P``
+apart. ``in_ready`` is low while a last sample would come before ``T + P``.
+For example, at two lanes a last sample offered at ``T`` + 32,767 is
+transferred at ``T`` + 32,768, and one offered at ``T`` + 32,768 is
+transferred at once. ``in_ready`` also falls for a few cycles after any
+sample of channel 31, bin 62, until the input buffer is empty.
 
 Back-pressure
 -------------
@@ -340,10 +377,12 @@ behind it, and ``in_ready`` then stays low until the held beat moves on.
 A window's first sample moves on only while fewer than three windows are
 outstanding. A window is outstanding from the time its first sample moves on
 until its report has been transferred on the east port, or until it is
-abandoned. The output queue has four entries, so a long stall of
-``out_ready`` holds the input and never loses a report. While ``out_ready`` is
-low the reports wait in the queue in order, and once it rises they leave one
-a cycle. Only the fixed latency depends on ``out_ready`` being high.
+abandoned. A first sample held by this rule moves on within 8 cycles after
+the transfer of the report that brings the count under three. The output
+queue has four entries, so a long stall of ``out_ready`` holds the input and
+never loses a report. While ``out_ready`` is low the reports wait in the
+queue in order, and once it rises they leave one a cycle. Only the fixed
+latency depends on ``out_ready`` being high.
 
 Sequence errors
 ---------------
@@ -422,17 +461,17 @@ register and ``in_channel`` and ``in_bin`` address it.
      - none
 
 Every configuration packet, also one that selects no register, is held at
-the head of the input buffer until one window period plus 128 cycles
-(32,896 at two lanes, 16,512 at four) have passed since the
-transfer of the last sample of the latest complete window before it. With no
-complete window since reset it is not held. Every window before the packet
-has then finished steering, so the packet applies exactly to the samples and
-windows that follow it. Seen at the ports, a packet transferred before
-T + P + 128, where T is that last sample's transfer and P the window period,
-moves on exactly as one transferred at T + P + 128. For example, at two
-lanes a packet transferred at T+32,895 lets one more beat in at T+32,896,
-and the beat after that is transferred at T+32,898 at the earliest, as it is
-behind a packet transferred at T+32,896. Two packets to one register leave the later value.
+the head of the input buffer until ``P`` + 128 cycles (see "Latency and
+rate") have passed since the transfer of the last sample of the latest
+complete window before it. With no complete window since reset it is not
+held. Every window before the packet has then finished steering, so the
+packet applies exactly to the samples and windows that follow it. Seen at
+the ports, a packet transferred before ``T + P`` + 128, where ``T`` is that
+last sample's transfer, moves on exactly as one transferred at
+``T + P`` + 128. For example, at two lanes a packet transferred at ``T`` + 32,895 lets
+one more beat in at ``T`` + 32,896, and the beat after that is transferred
+at ``T`` + 32,898 at the earliest, as it is behind a packet transferred at
+``T`` + 32,896. Two packets to one register leave the later value.
 
 The delay table keeps each position's 32 delays as four rows of eight. Row
 ``4 * p + g`` holds channels ``8g`` to ``8g + 7`` of position ``p`` and takes
@@ -479,13 +518,13 @@ Memory BIST
 
 With ``bist_mode`` high the block runs March C- on all nine memories after
 reset and sends one BIST status report. No sample or configuration packet is
-taken while ``bist_mode`` is high. The run takes under 12,000 cycles,
-counted from edge 0 of the release (see "Reset") to the first edge at which
-``out_valid`` is sampled high with the status report. The testbench prints
-this as ``bist_cycles``. If ``out_ready`` is low then, the report waits on
-``out_data`` as any other report does. ``bist_mode`` may change only while
-``rst_n`` is low, and normal operation needs a reset with ``bist_mode``
-low.
+taken while ``bist_mode`` is high. The run takes a fixed number of cycles
+(see "Latency and rate"), counted from edge 0 of the release (see "Reset")
+to the first edge at which ``out_valid`` is sampled high with the status
+report. The testbench prints this as ``bist_cycles``. If ``out_ready`` is
+low then, the report waits on ``out_data`` as any other report does.
+``bist_mode`` may change only while ``rst_n`` is low, and normal operation
+needs a reset with ``bist_mode`` low.
 
 March C- is the sequence ``up(w0)``, ``up(r0, w1)``, ``up(r1, w0)``,
 ``down(r0, w1)``, ``down(r1, w0)``, ``up(r0)`` over addresses 0 to 255, where
@@ -528,6 +567,9 @@ requests meet on one register, memory or port, as listed here.
    * - delay staging
      - a delay word for another row, also of another wave speed
      - the staged words are discarded and the new row is staged
+   * - delay staging
+     - a coefficient or bin base packet between the words of a row
+     - the staged words are kept
    * - delay table
      - two complete writes of one row
      - the later row is kept
@@ -547,6 +589,19 @@ requests meet on one register, memory or port, as listed here.
    * - input buffer
      - a window's first sample and the limit on outstanding windows
      - the sample waits at its head (see "Back-pressure")
+   * - input buffer
+     - a held first sample and the transfer of the report that frees it
+     - the transfer comes first, and the sample moves on within 8 cycles
+   * - input buffer
+     - a window's last sample and the window period
+     - ``in_ready`` stays low until ``T + P`` (see "Latency and rate")
+   * - input buffer
+     - beats of one stream
+     - they move on in the order of their transfer, and none overtakes
+       another
+   * - output queue
+     - window reports while ``out_ready`` is low
+     - they wait in window order and leave one a cycle once it rises
    * - east port
      - window report and error report ready together
      - the window report goes first, and the error report waits

@@ -5,16 +5,18 @@ Partition abstracts and budgets
 (placed once, as ``u_cond``) and the steering tile ``srp_tile`` (placed four
 times, as ``u_tile0`` to ``u_tile3``). Each is routed on its own, and the top
 sees it only through its abstract LEF and its timing views, which are
-written from the partition's final database.
+written from the partition's final database. The figures below are those of
+the two-lane block, from run R16 unless another run is named.
 
 Outline and placement
 ---------------------
 
-Both partitions have 612 rows of 0.27 um and a core margin of 1.08 um on
+Both partitions have 558 rows of 0.27 um and a core margin of 1.08 um on
 every side, so they are equally tall and their pins line up across the
 channels. They stand in one row in R0 on the top's south band, at a step
-rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
-6.34 um between them (run R14).
+rounded to the top's 0.576 um partition grid. The channels between them are
+6.14 to 6.55 um wide, and the one between tile 3 and the top's east region,
+which holds the power map's keep-out, is 10.03 um.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +26,19 @@ rounded up to the top's 0.576 um partition grid, with channels of 6.25 to
      - Core (um)
      - Lower left corner in ``srp_top`` (um)
    * - ``srp_cond``
-     - 68.634 x 167.400
-     - 66.474 x 165.240
-     - ``u_cond`` at (11.520, 6.912)
+     - 75.654 x 152.820
+     - 73.494 x 150.660
+     - ``u_cond`` at (12.672, 6.912)
    * - ``srp_tile``
-     - 77.760 x 167.400
-     - 75.600 x 165.240
-     - ``u_tile0`` to ``u_tile3`` at x = 86.400, 170.496, 254.592 and
-       338.688, y = 6.912
+     - 67.176 x 152.820
+     - 65.016 x 150.660
+     - ``u_tile0`` to ``u_tile3`` at x = 94.464, 168.192, 241.920 and
+       315.648, y = 6.912
 
-The die sizes follow from the floorplan settings of each level, and the
-placements are those of the final top layout of run R14.
+The die sizes follow from the outline rule of the specification, and the
+placements are those of the final top layout. At four lanes (run R14) both
+partitions have 612 rows, the conditioner's die is 68.634 x 167.400 um and
+the tile's 77.760 x 167.400 um.
 
 Pins
 ----
@@ -72,7 +76,7 @@ The chain fields take the slots from south to north in the order ``scan``,
 ``pw``, ``bs_fail``, ``bc``, ``bi`` and ``cf``. A field that a partition
 lacks on an edge leaves its slots to the partition's other ports of that
 edge. The conditioner has 105 west and 107 east pins, and the tile 149 on
-each side (run R14).
+each side.
 
 Layers and keep-outs
 --------------------
@@ -80,7 +84,7 @@ Layers and keep-outs
 Signals are routed on M2 to M6 and clocks from M4 up. M1 carries only the
 cells' pins and the follow-pin rails. The supply pins are horizontal M6
 straps, 0.288 um wide at a pitch of 5.4 um for each of ``VDD`` and ``VSS``
-(31 of each), with M5 straps under them. The top joins every strap from its
+(28 of each), with M5 straps under them. The top joins every strap from its
 own M7 straps, which run across the partitions.
 
 The abstract marks M1 to M6 as blocked over the whole die, so the top routes
@@ -105,11 +109,44 @@ views, because their arcs already contain the partition's clock latency,
 and OpenSTA would apply it a second time at the top. The table below is
 generated from the views of the named run. The minimum is the earliest
 register or memory clock pin with the early derate, and the maximum is the
-latest with the late derate. Note that the memories are clocked 25 to 70 ps
-ahead of their registers at FF and 50 to 115 ps at SS, which widens the
-spread between the two figures.
+latest with the late derate. Note that the memories are clocked 24.5 to
+67.7 ps ahead of their registers at FF and 50.0 to 113.7 ps at SS, which
+widens the spread between the two figures. Those leads rest on the
+memories' typical-only view and are estimates.
 
 .. include:: insertion_delays.inc
+
+In R16 the SS views put the latest register 292.0 ps after the clock pin in
+the tile and 306.5 ps in the conditioner. The same comment gives the mean
+arrival at all registers and at the port registers, from which the top's
+flow estimates its flat input margin (specification, "Budgets").
+
+.. list-table:: Mean clock arrival in the views of R16 (ps after the ``clk`` pin)
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - All registers, SS
+     - Port registers, SS
+     - All registers, FF
+     - Port registers, FF
+   * - ``srp_cond``
+     - 3,180
+     - 295.3
+     - 285.9
+     - 176.4
+     - 191.0
+   * - ``srp_tile``
+     - 5,400
+     - 279.1
+     - 248.3
+     - 164.9
+     - 149.8
+
+The conditioner's port registers come after its mean at FF, because the
+leaf of its west port registers is mostly wire and does not speed up from
+SS to FF as the rest of the tree does (specification, "Clock tree and
+insertion delay").
 
 Budgets
 -------
@@ -140,7 +177,7 @@ inside. Hold has budgets of its own, derived in the next section.
      - 356 in the neighbour, 533 in the SDC
      - ``set port_budget 533`` (``func.sdc``, ``bist.sdc``),
        ``set_input_delay {*}$outside -max $port_budget $inputs``
-       (``ports.sdc``), ``input_pct = [0.0, 60.0]`` (sign-off
+       (``ports.sdc``), ``input_pct = [2.1, 60.0]`` (sign-off
        configuration)
    * - east outputs (``*_out``)
      - ``func``, ``bist``
@@ -180,7 +217,7 @@ inside. Hold has budgets of its own, derived in the next section.
      -
      - 4,000 (40% of 10 ns)
      - ``set port_budget 4000`` (``shift.sdc``),
-       ``input_pct = [0.0, 40.0]`` and ``output_pct = [0.0, 40.0]``
+       ``input_pct = [0.2, 40.0]`` and ``output_pct = [0.0, 40.0]``
 
 Hold budgets
 ------------
@@ -205,13 +242,13 @@ three figures:
 An output's natural earliest change is therefore about 42 - 20 = 22 ps after
 its mean plus a buffer, while an input register needs its data no earlier
 than its own clock plus its hold time and 8 ps. With a budget of 0 on both
-sides, as before R16, the input side paid the whole hold requirement in
+sides, as in R15, the input side paid the whole hold requirement in
 buffers ahead of its port registers, about 30 ps at FF on each conditioner
 input, which cost about 200 ps at SS on the configuration chain. The output
 side paid nothing, although its path from a register through buffers leaves
 most of its 356 ps unused.
 
-So the hold delay now goes on the output side. Every chain output must not
+So the hold delay goes on the output side. Every chain output must not
 change until 30 ps after the partition's mean clock arrival
 (``set_output_delay -min -30``), which the output pads where its register
 is early. With the 8 ps of uncertainty that the output check adds, the data
@@ -220,8 +257,10 @@ leaves the pin at least 38 ps after the launching level's mean, and at least
 taken off. Every chain input therefore counts on 18 ps outside
 (``set_input_delay -min 18``). The scan ports and the south controls keep 0,
 because they come from the top's own ports or its reset pipeline, whose
-budgets the top sets. The sign-off configuration of each partition allows a
-``-min`` of up to 2.1% of the period (18.7 ps) at its inputs.
+budgets the top sets. Both budgets stand in ``ports.sdc`` of each partition
+and apply in every mode. The sign-off configuration of each partition
+allows a ``-min`` of up to 2.1% of the period (18.7 ps) at its inputs in
+``func`` and ``bist``, and 0.2% of 10 ns (20 ps) in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +281,11 @@ budgets the top sets. The sign-off configuration of each partition allows a
 
 The top times the boundaries against the partitions' views, and flat
 timing checks both sides together, so a level step above 20 ps shows there
-as a hold miss.
+as a hold miss. In R16 the largest step at FF was 9.7 ps, from tile 2 to
+tile 3. No chain output needed a hold buffer for its budget. The inputs
+took 292 hold buffers in the tile and 459 in the conditioner, about three
+on each conditioner input, because its west port registers are clocked
+late at FF (see "Clock"). R15 had 480 and 585.
 
 ``tile_id`` is tied off at the top, to a different constant for each tile,
 and ends at the enables of clock gates that are clocked some 150 ps ahead of
@@ -252,12 +295,84 @@ conditioner drives bits 8 to 4 of ``bs_fail_out`` low, because those bits
 belong to the tiles, and the top holds them at 0 by case analysis, because a
 timing view cannot show a constant.
 
-Each partition's timing views are written from a flow SDC in which
-``test_mode``, ``scan_en`` and ``bist_mode`` are left free, so one view
-covers all three modes, and without driving cells, because
-``write_timing_model`` would count the clock port's driver into every arc.
-The views also carry the kit's slew limit of 320 ps as their
-``default_max_transition``, because every partition input meets a kit
-buffer first and ``write_timing_model`` gives the pins no limit. Without it,
-the top's repair cannot see the slew at a partition pin at the end of a long
-wire, which in trial R14a reached 555 ps at a tile's scan input.
+Results
+-------
+
+Each level's whole sign-off run of R16 ended SIGNOFF PASS. Setup and hold
+are the worst over ``func``, ``bist`` and ``shift``, with extracted
+parasitics and 5% OCV, and the port skew is the largest distance of a port
+register from its level's mean clock arrival, against the specification's
+44.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+     - Port skew (ps)
+   * - ``srp_tile``
+     - +27.7
+     - +8.6
+     - +43.6
+     - 40.4
+   * - ``srp_cond``
+     - +14.9
+     - +8.7
+     - +25.9
+     - 25.7
+   * - ``srp_top``
+     - +39.4
+     - +7.9
+     - +37.6
+     - 16.0
+
+The top's figures are timed against the partitions' abstracts and views,
+so they are estimates, and its hold at FF ends at the power map's write
+data, whose requirement comes from the macro's typical-only view. Flat timing
+across the levels, on every level's netlist and parasitics, met setup by
+8.8 ps at SS and hold by 7.9 ps at FF (again at the power map's write data,
+an estimate) and by 37.7 ps at SS, in ``func`` and ``bist``. In ``shift``
+it met hold by 7.9 ps at FF. The tile's port skew is the thinnest margin
+and was left as it is ("Design review", "Review of the two-lane first
+pass", G4).
+
+Views
+-----
+
+Each partition is handed over as these files, written from the final
+database of R16 and its whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.lef``
+     - abstract, from ``write_abstract_lef -bloat_occupied_layers``
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - timing views of the three corners, from ``write_timing_model``
+   * - ``<level>.v``
+     - gate netlist of the sign-off run
+   * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - parasitics of the sign-off run, the same in all three, since the kit
+       has one extraction corner
+   * - ``sdc/func.sdc``, ``bist.sdc``, ``shift.sdc``
+     - constraints of each mode, with the ``clocks.sdc`` and ``ports.sdc``
+       that they read
+
+The timing views are written from a flow SDC in which ``test_mode``,
+``scan_en`` and ``bist_mode`` are left free, so one view covers all three
+modes, and without driving cells, because ``write_timing_model`` would
+count the clock port's driver into every arc. The views also carry the
+kit's slew limit of 320 ps as their ``default_max_transition``, because
+every partition input meets a kit buffer first and ``write_timing_model``
+gives the pins no limit. Without it, the top's repair cannot see the slew
+at a partition pin at the end of a long wire, which in trial R14a reached
+555 ps at a tile's scan input.
+
+The views have no arc through a memory, because every port is registered
+next to its pin. The slack inside each partition that they stand for
+still rests on the memories' typical-only view, derated by 10%, so the
+memory paths inside are estimates.

@@ -47,13 +47,12 @@ The number of multiply lanes in a tile is ``LANES`` in the package
 ``G = 16 / LANES`` cycles for one (candidate, bin), and a window takes
 64 x 64 x ``G`` = 65,536 / ``LANES`` cycles. The requirements accept 2 to 4
 lanes. Three lanes do not divide the 32 channels into whole groups, so the
-design builds 2 or 4, and we build the value that brings the block nearest
-its planned size of about 126,000 cells. That is two lanes: the tile then handles four channels a
-cycle, one (candidate, bin) takes 8 cycles and a window takes 32,768 cycles,
-against the 56,250 that the input rate of 20,000 windows a second allows.
-Four lanes remain a working configuration of the same RTL, model, testbench
-and flow, and give 16,384 cycles a window. The default build stays at four lanes, the
-configuration of release 1.1, until the two-lane build is signed off.
+design builds 2 or 4. We build two lanes, the count that brings the block
+nearest its planned size of about 126,000 cells. A tile then handles four
+channels a cycle, one (candidate, bin) takes 8 cycles and a window takes
+32,768 cycles, against the 56,250 that the input rate of 20,000 windows a
+second allows. Four lanes remain a buildable configuration of the same RTL,
+model, testbench and flow (see "Four lanes" below).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +63,7 @@ configuration of release 1.1, until the two-lane build is signed off.
      - Phasor generators
      - Window period (cycles)
      - Latency limit (cycles)
-   * - 2
+   * - 2 (the design)
      - 4
      - 8
      - 4
@@ -78,9 +77,12 @@ configuration of release 1.1, until the two-lane build is signed off.
      - 16,480
 
 The lane count is chosen when the design is built, by the make variable
-``LANES``, which defines ``SRP_LANES`` for every tool. Each lane count has a
-build folder of its own (see the README). Nothing else in the RTL is set per
-build, and no instance overrides a parameter.
+``LANES``. The package defaults to two, which ``make`` builds in ``build/``
+and signs off as ``srp_tile``, ``srp_cond`` and ``srp_top``. ``make
+LANES=4`` defines ``SRP_LANES=4`` for every tool, builds in
+``build/lanes4/`` and signs off as ``srp_tile-lanes4``, ``srp_cond-lanes4``
+and ``srp_top-lanes4``. Nothing else in the RTL is set per build, and no
+instance overrides a parameter.
 
 Data flow
 ---------
@@ -96,9 +98,10 @@ The conditioner rotates each sample by its channel's phase coefficient,
 measures its angle with a pipelined CORDIC, looks up the unit phasor and
 writes it into the corner-turn memory. The memory has two banks of two
 ``fakeram_256x64``. A word holds four consecutive bins of one channel, with
-bin ``4m + i`` in bits ``16i + 15`` to ``16i`` (I in the upper byte), even channels go to the first macro of a bank and
-odd channels to the second, and the address of channel ``ch`` and bins ``4m``
-to ``4m + 3`` is ``16 * (ch >> 1) + m``. The writer gathers four samples and
+bin ``4m + i`` in bits ``16i + 15`` to ``16i`` (I in the upper byte). Even
+channels go to the first macro of a bank and odd channels to the second, and
+the address of channel ``ch`` and bins ``4m`` to ``4m + 3`` is
+``16 * (ch >> 1) + m``. The writer gathers four samples and
 writes one word every four cycles. A window is written into one bank while
 the other is steered, and the banks swap at each complete window.
 
@@ -113,12 +116,12 @@ cycle, and tile ``s`` runs ``s`` cycles after tile 0.
 Each tile keeps the current bin's 32 samples and preloads the next bin in a
 second register. Each cycle it takes one channel group of ``2 * LANES``
 channels. A row of its delay table holds eight 16-bit delays of one
-candidate, so at four lanes it serves one cycle and at two lanes it serves
-two, its first half in the first cycle and its second half in the next. One
-phasor generator a channel of the group turns delay and bin into cosine and
-sine, and ``LANES`` lanes of two complex multipliers form the products. An
-adder tree and an accumulation over the ``G`` groups give ``beam(c, b)``,
-whose power is added into the candidate's accumulator. The loop order is bin, then
+candidate, so it serves two cycles, its first half in the first and its
+second half in the next (at four lanes a row serves one cycle). One phasor
+generator a channel of the group turns delay and bin into cosine and sine,
+and ``LANES`` lanes of two complex multipliers form the products. An adder
+tree and an accumulation over the ``G`` groups give ``beam(c, b)``, whose
+power is added into the candidate's accumulator. The loop order is bin, then
 candidate, then channel group, so the 64 accumulators form a ring that
 advances once per candidate and needs no read multiplexer.
 
@@ -128,10 +131,9 @@ The chain has two registers in each tile, so the four tiles use four
 different slots without holding any result back. In the top's east region the
 results are written to the power map at their candidate index, in the order
 192, 128, 64, 0, 193, 129 and so on, and the peak search keeps the running
-maximum. After
-the last result the two neighbours of the peak are read back, the parabolic
-offset is computed by a fixed-latency divider, and the report formatter
-queues the window report.
+maximum. After the last result the two neighbours of the peak are read back,
+the parabolic offset is computed by a fixed-latency divider, and the report
+formatter queues the window report.
 
 Partition interfaces
 --------------------
@@ -373,8 +375,8 @@ Steering schedule
 
 Cycles are counted at each tile's west pins, so tile ``s`` sees the same
 sequence ``s`` cycles after tile 0. Let ``S`` be the cycle in which
-``bc_start_in`` is high. A bin takes ``64 * G`` cycles, 256 at four lanes and
-512 at two.
+``bc_start_in`` is high. A bin takes ``64 * G`` cycles, 512 at two lanes
+(256 at four).
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +390,8 @@ sequence ``s`` cycles after tile 0. Let ``S`` be the cycle in which
    * - ``S + 64G * (b - 1) + 16`` to ``S + 64G * (b - 1) + 31``
      - the 16 words of bin ``b``, for ``b`` = 1 to 63
    * - ``S + 4,096G``
-     - earliest ``bc_start_in`` of the next window (16,384 or 32,768)
+     - earliest ``bc_start_in`` of the next window (32,768 cycles at two
+       lanes, 16,384 at four)
 
 A valid word is written into slot ``bc_pair_in`` of the preload register. The
 tile copies the preload register into the current register in cycle ``S`` and
@@ -402,29 +405,27 @@ and the tile then starts the next window with no gap.
 The delay table row ``4 * p + r`` holds the delay of channel ``8r + j`` in
 bits ``16j + 15`` to ``16j``, at every lane count. A delay word for channel
 pair ``q`` goes to row ``4 * p + (q >> 2)``, bits ``32 * (q mod 4) + 31`` to
-``32 * (q mod 4)``. At four lanes group ``g`` is the whole of row
-``4 * p + g``. At two lanes groups ``2r`` and ``2r + 1`` share row
-``4 * p + r``: the sequencer requests that row in both of their cycles, the
-read-data register at the macro pins takes it each time, and a half select
-behind the register gives the generators delays 0 to 3 for the even group and
-4 to 7 for the odd one. Reading the row twice keeps the read path and the
-delay table's timing exactly as at four lanes.
+``32 * (q mod 4)``. Groups ``2r`` and ``2r + 1`` share row ``4 * p + r``.
+The sequencer requests that row in both of their cycles, the read-data
+register at the macro pins takes it each time, and a half select behind the
+register gives the generators delays 0 to 3 for the even group and 4 to 7
+for the odd one. Reading the row twice keeps the read path and the delay
+table's timing as they are at four lanes, where group ``g`` is the whole of
+row ``4 * p + g``.
 
 The power return chain has two registers in each tile, one at the west pins
 and the output register at the east pins, so a result takes two cycles to
 cross a tile. The tile puts its own result for position ``p`` on
 ``pw_*_out`` in cycle ``S + R + G * p``, 15 cycles after its last group of
-the last bin was steered, so ``R = 64G * 63 + G + 14`` (16,146 at four lanes,
-32,278 at two). With ``S_0`` the start at tile 0, tile ``s`` starts at
+the last bin was steered, so ``R = 64G * 63 + G + 14`` (32,278 at two
+lanes, 16,146 at four). With ``S_0`` the start at tile 0, tile ``s`` starts at
 ``S_0 + s`` and puts its own result out at ``S_0 + R + G * p + s``, while a
 result from an earlier tile ``j`` leaves tile ``s`` at
 ``S_0 + R + G * p + 2s - j``. At tile 3 the results of position ``p`` leave
 at offsets 3, 4, 5 and 6 for tiles 3, 2, 1 and 0. Two results could meet
 only if ``G`` times a difference of positions lay between 1 and 3, which
-never happens at ``G`` = 4 or 8. At four lanes the chain is then busy in
-every cycle, and at two lanes each run of four results is followed by four
-empty cycles. The power map receives them in the order 192, 128, 64, 0, 193,
-129 and so on.
+never happens at ``G`` = 8 (or 4). Each run of four results is then followed
+by four empty cycles, and at four lanes the chain is busy in every cycle.
 Candidate 63 is the last of a window. The output register takes the tile's
 own result in its slot and the west register otherwise, and an RTL assertion
 checks that the west register is empty in every slot that the tile takes.
@@ -434,15 +435,16 @@ Conditioner schedule
 
 The conditioner starts steering a fixed number of cycles after the last
 sample of a window arrives on ``smp_last_in``: ``bc_start_out`` is high 39
-cycles after the cycle in which ``smp_last_in`` is at the pins. That number covers its
-pipeline up to the last corner-turn write, so the first read of a bank always
-comes after its last write, whatever gaps the input had. The 39 cycles are
-the same at every lane count, and only the bin slot of the read schedule
-follows ``LANES``: a bin has ``64G`` cycles, and bin 0 is read 32 cycles
-ahead of bin 1's slot. The top makes sure that the last samples of
+cycles after the cycle in which ``smp_last_in`` is at the pins. That number
+covers its pipeline up to the last corner-turn write, so the first read of a
+bank always comes after its last write, whatever gaps the input had. The 39
+cycles are the same at every lane count, and only the bin slot of the read
+schedule follows ``LANES``. A bin has ``64G`` cycles, and bin 0 is read 32
+cycles ahead of bin 1's slot. The top makes sure that the last samples of
 two windows are at least one window period (``4,096G`` cycles) apart, so a
-window's steering never starts before the previous one ends. An RTL assertion
-in the conditioner checks that no macro is read and written in one cycle.
+window's steering never starts before the previous one ends. An RTL
+assertion in the conditioner checks that no macro is read and written in one
+cycle.
 
 Memory collars
 --------------
@@ -614,13 +616,17 @@ SS. The 35 ps leave 9 ps of the skew limit for the difference between the
 tree's estimate and sign-off, which found the conditioner's east port
 registers 49.4 ps before the mean at SS where the estimate gave 38.1 ps
 (R9). Leaves behind a clock gate stay in their groups, since the tap would
-bypass the gate. In the conditioner the limit at SS binds first, so its
-port registers come only a few ps before the mean at FF, and its inputs
-take hold buffers that the ECO pays for at SS with faster cells. A trial with each tap
-at the middle of its leaves drew the trunk out to both edges, and the
-conditioner's registers then spread 21 ps further at FF after extraction.
+bypass the gate. A trial with each tap at the middle of its leaves drew the
+trunk out to both edges, and the conditioner's registers then spread 21 ps
+further at FF after extraction.
 
-.. list-table:: Port taps after the tree in runs R10 to R14 (placement parasitics, ps from the mean)
+The conditioner's west tap cannot reach the 25 ps at FF. Its leaf takes
+about 70 ps at both corners, mostly wire, which does not slow down at SS as
+the rest of the tree does, so its registers come after the mean at FF while
+they are well before it at SS. Its inputs therefore take about three hold
+buffers each (459 in R16).
+
+.. list-table:: Port taps after the clock tree stage in R16 (placement parasitics, ps from the mean)
    :header-rows: 1
 
    * - Level
@@ -631,40 +637,42 @@ conditioner's registers then spread 21 ps further at FF after extraction.
      - FF
    * - ``srp_tile``
      - west
-     - 153
-     - 3
-     - -19.0
-     - -6.7
+     - 150
+     - 2
+     - -32.4
+     - -12.4
    * - ``srp_tile``
      - east
-     - 51
+     - 58
      - 3
-     - -33.4
-     - -20.6
+     - -29.5
+     - -16.2
    * - ``srp_cond``
      - west
      - 103
      - 1
-     - -33.9
-     - -5.9
+     - -23.8
+     - +4.0
    * - ``srp_cond``
      - east
-     - 42
-     - 1
-     - -31.7
-     - -8.6
+     - 52
+     - 2
+     - -21.6
+     - -7.7
 
-In runs R13 and R14 the timing views give a partition's latest register about
-300 ps after its clock pin at SS and 180 ps at FF (302.9 and 189.7 ps in the
-tile, 295.0 and 173.9 ps in the conditioner), against 364 ps at SS for the
-tile in R4.
-The generated table ``doc/insertion_delays.inc`` gives every level's figures.
+In R16 the timing views put a partition's latest register about 300 ps after
+its clock pin at SS and 180 ps at FF (292.0 and 175.0 ps in the tile, 306.5
+and 187.9 ps in the conditioner), against 364 ps at SS for the tile in R4.
+The partition note ("Partition abstracts and budgets", section "Clock")
+gives every level's figures.
 
 At the top, the spine in the south band carries the clock from the south pin
 to each partition's clock pin and to the top's own regions. The top's
 registers are balanced to the partitions' port registers, with which they
 exchange data, so the top's insertion delay is the spine's delay to a
-partition pin plus the partition's own.
+partition pin plus the partition's own. In R16 the top's sign-off put the
+mean clock arrival at its registers 439.3 ps after the ``clk`` pin at SS,
+and its SS view put the latest register at 450.1 ps.
 
 Floorplan
 ---------
@@ -672,77 +680,58 @@ Floorplan
 Planned size
 ~~~~~~~~~~~~
 
-At four lanes the planned size of each level is its frozen synthesis (the
-netlists of R4, standard cells only, from the flow's synthesis report):
-37,316 cells (5,099.9 um2) for the tile, 20,994 (2,930.2 um2) for the
-conditioner and 5,602 (730.5 um2) for the top's own logic, so 175,860 cells
-in all with the four tiles. The requirements estimate about 126,000 cells as
-placed, and the difference is almost all in the tile, whose lanes and phasor
-generators grow with ``LANES``.
+The planned size of each level is its synthesized netlist, in standard cells
+at SS from the flow's synthesis report. The first two-lane synthesis (R15)
+gave the figures below, and R16 synthesized the same RTL to the same
+figures.
 
-Two lanes halve both units. By the four-lane split below they take 6,920
-cells (864.4 um2) of lanes and 4,708 cells (549.7 um2) of generators out of
-each tile. The first two-lane synthesis (run R15) confirms it: 26,068 cells
-(3,686.8 um2) a tile, 21,171 (2,946.7 um2) for the conditioner, whose
-steering schedule gains a bit, and 5,651 (732.3 um2) for the top's own
-logic, so 131,094 cells in all with the four tiles. That is 4% above the
-requirements' estimate of about 126,000, and with the lane count the only
-size that the design leaves free, the planned size of the two-lane block is
-this synthesis.
-
-By unit (``make unit-cells LANES=2``, the units kept apart as described
-below), the two-lane tile splits as follows. The conditioner and the top
-differ from the four-lane table only in the steering sequencer (851 cells)
-and the stream checker (388 cells), whose counters are one bit wider.
-
-.. list-table:: Two-lane tile by unit (run R15)
+.. list-table:: Synthesis at two lanes (R15 and R16)
    :header-rows: 1
 
-   * - Unit
-     - Cells
-     - Area (um2)
-   * - ring of 64 accumulators
-     - 6,580
-     - 1,070.9
-   * - lanes (2, with 16 multiplies)
-     - 6,912
-     - 866.6
-   * - beam (adder tree and squares)
-     - 4,579
-     - 594.5
-   * - phasor generators (4)
-     - 4,708
-     - 548.9
-   * - samples (current and preload registers)
-     - 2,510
-     - 422.8
-   * - delay table collar
-     - 602
-     - 77.9
-   * - configuration and delay staging
-     - 425
-     - 64.3
-   * - sequencer
-     - 360
-     - 50.0
-   * - the rest (pin registers, chains, return slot, half-row select)
-     - 813
-     - 131.0
-   * - total with the units apart (flat 26,068 and 3,686.8)
-     - 27,489
-     - 3,827.0
+   * - Level
+     - Standard cells
+     - Cell area (um2)
+     - Macros
+     - Macro area (um2)
+   * - ``srp_tile``
+     - 26,067
+     - 3,686.8
+     - one ``fakeram_256x128`` (delay table)
+     - 1,404.5
+   * - ``srp_cond``
+     - 21,167
+     - 2,946.7
+     - four ``fakeram_256x64`` (corner turn)
+     - 2,809.0
+   * - ``srp_top``, own logic
+     - 5,645
+     - 732.3
+     - one ``fakeram7_256x32`` (power map)
+     - 351.1
+   * - block, with the tile four times
+     - 131,080
+     - 18,426.1
+     - nine
+     - 8,778.0
 
-The four-lane table below splits each level by unit. It comes from ``scripts/unit_cells.tcl``,
-which synthesizes a level as the flow does (same Liberty at SS, dont-use
-cells and abc script) but keeps each unit apart so that every unit gets its
-own statistics. The frozen RTL gives these totals 6.5% (tile), 6.7%
-(conditioner) and 2.5% (top) over the flat netlists, because the netlist
-that abc maps comes out differently once the units are kept apart. Keeping a
-single unit of the tile apart already moves its total by 1,154 to 2,985
-cells, so a unit's figure is good to about 2,000 cells and the flat figures
-above are the sizes.
+That is 4% above the requirements' estimate of about 126,000 cells as
+placed. With the lane count the only size that the design leaves free, the
+planned size of the block is this synthesis. The synthesis report also
+counts the macros and the top's five partition instances as cells, which
+gives the 26,068, 21,171 and 5,651 cells (131,094 in all) quoted for R15.
 
-.. list-table::
+The split by unit below comes from ``make unit-cells``
+(``scripts/unit_cells.tcl``) on the frozen RTL, in R16's build. It
+synthesizes a level as the flow does (same Liberty at SS, dont-use cells and
+abc script) but keeps each unit apart so that every unit gets its own
+statistics. The totals then come out 5.5% (tile), 5.8% (conditioner) and
+1.8% (top) above the flat netlists, because abc maps the netlist differently
+once the units are kept apart. On the four-lane tile, keeping a single unit
+apart moved the total by 1,154 to 2,985 cells, so a unit's figure is good to
+about 2,000 cells and the flat figures above are the sizes. The ring of 64
+accumulators is now the largest unit of the tile.
+
+.. list-table:: Two-lane levels by unit (``make unit-cells``, R16)
    :header-rows: 1
 
    * - Level
@@ -750,25 +739,25 @@ above are the sizes.
      - Cells
      - Area (um2)
    * - ``srp_tile``
-     - lanes (4, with 32 multiplies)
-     - 13,840
-     - 1,728.8
-   * -
-     - phasor generators (8)
-     - 9,416
-     - 1,099.4
-   * -
      - ring of 64 accumulators
-     - 6,529
-     - 1,066.8
+     - 6,580
+     - 1,070.9
+   * -
+     - lanes (2, with 16 multiplies)
+     - 6,912
+     - 866.6
    * -
      - beam (adder tree and squares)
-     - 5,302
-     - 688.7
+     - 4,579
+     - 594.5
+   * -
+     - phasor generators (4)
+     - 4,708
+     - 548.9
    * -
      - samples (current and preload registers)
-     - 2,560
-     - 448.0
+     - 2,510
+     - 422.8
    * -
      - delay table collar
      - 602
@@ -779,24 +768,24 @@ above are the sizes.
      - 64.3
    * -
      - sequencer
-     - 345
-     - 47.7
+     - 360
+     - 50.0
    * -
-     - the rest (pin registers, chains, return slot)
-     - 735
-     - 120.0
+     - the rest (pin registers, chains, return slot, half-row select)
+     - 813
+     - 131.0
    * -
-     - total with the units apart (flat 37,316 and 5,099.9)
-     - 39,754
-     - 5,341.7
+     - total with the units apart
+     - 27,489
+     - 3,827.0
    * - ``srp_cond``
-     - rotation
-     - 8,402
-     - 1,051.2
-   * -
      - CORDIC and phasor table
      - 8,448
      - 1,205.2
+   * -
+     - rotation
+     - 8,402
+     - 1,051.2
    * -
      - phase coefficients
      - 2,921
@@ -807,8 +796,8 @@ above are the sizes.
      - 164.5
    * -
      - steering sequencer
-     - 845
-     - 139.0
+     - 851
+     - 140.9
    * -
      - corner-turn writer
      - 226
@@ -818,9 +807,9 @@ above are the sizes.
      - 266
      - 40.7
    * -
-     - total with the units apart (flat 20,994 and 2,930.2)
-     - 22,396
-     - 3,122.8
+     - total with the units apart
+     - 22,402
+     - 3,124.7
    * - ``srp_top``, own logic
      - peak search and divider
      - 2,722
@@ -835,8 +824,8 @@ above are the sizes.
      - 58.7
    * -
      - stream checker
-     - 383
-     - 54.2
+     - 388
+     - 54.4
    * -
      - configuration decoder
      - 209
@@ -862,19 +851,19 @@ above are the sizes.
      - 4
      - 0.2
    * -
-     - total with the units apart (flat 5,602 and 730.5)
-     - 5,741
-     - 748.8
+     - total with the units apart
+     - 5,746
+     - 748.9
 
 RTL freeze
 ~~~~~~~~~~
 
-The two-lane RTL is frozen at the RTL of commit ``8eb297f``, which the first
-full pass (run R15) built, with the synthesis above (26,068, 21,171 and 5,651
-cells) and the outline below: a tile of 67.176 x 152.82 um, a conditioner of
-75.654 x 152.82 um and a die of 402.30 x 160.92 um. An RTL change from here
-on needs a reason from a report, a review finding or a failing test. The
-first pass showed no long path or structural miss in the RTL.
+The two-lane RTL is frozen at the RTL of commit ``8eb297f``, which R15 and
+R16 built, with the synthesis above and the outline below (a tile of
+67.176 x 152.82 um, a conditioner of 75.654 x 152.82 um and a die of
+402.30 x 160.92 um). An RTL change from here on needs a reason from a
+report, a review finding or a failing test. Neither run showed a long path
+or a structural miss in the RTL.
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -898,7 +887,7 @@ order of the data flow, with plain channels of about 6 um between them.
 
 .. figure:: ../runs/pictures/srp_top_lanes2_final.png
 
-   The two-lane block after routing (run R15), north up: the conditioner and
+   The two-lane block after routing (run R16), north up: the conditioner and
    the four tiles outlined in dark red between the top's west and east
    regions, the memories in blue and the power map in purple in the
    north-east corner, the keep-outs in yellow, the partitions' cells in grey
@@ -909,11 +898,10 @@ core and each of the top's two regions start at 52% of what they hold,
 every partition has the height of the tallest core that the 5:2 die allows
 above the south band, and the die is exactly 2.5 times as wide as it is tall
 to the 0.054 um site grid. The channels between the partitions are plain and
-take whatever width the outline leaves, at most 12 um. The power map's 10 um
-keep-out on its pin side starts in the east region, beside the map, and
-goes on into the channel beside tile 3, where the top places no cells
-anyway. That channel is therefore as wide as the keep-out needs beyond the
-region (10 um less the strip beside the map, at two lanes about 7.3 um),
+take whatever width the outline leaves, at most 12 um. The east region is
+exactly as wide as the power map, so the map's 10 um keep-out on its pin
+side lies wholly in the channel beside tile 3, where the top places no cells
+anyway. That channel is therefore 10 um wide plus half the partition grid,
 and the other five share the rest. The east region holds the map and the
 logic below it.
 
@@ -929,7 +917,7 @@ file). Only the partitions' row count is set by hand, for each lane count in
 west of the east region come out at least 6 um wide. At two lanes the
 synthesis above gives these sizes.
 
-.. list-table:: Two-lane outline (synthesis of run R15)
+.. list-table:: Two-lane outline (synthesis of R15 and R16)
    :header-rows: 1
 
    * - Region
@@ -953,48 +941,14 @@ synthesis above gives these sizes.
      - 588 rows, 7,410 sites
      - 402.30 x 160.92 (64,738 um2)
 
-The channels then come out at about 6.4 um, and 10.29 um beside the east
-region, which takes the power map's keep-out. With 556 rows they would be
-5.9 um. The conditioner's four macros no longer fit three in a column above
-its east pins in a 150 um core, so bank 0's even macro stands on the south
-edge (see below).
-
-.. list-table:: Four-lane outline (release 1.1, run R14)
-   :header-rows: 1
-
-   * - Region
-     - Cells and macros (um2)
-     - Core (um)
-     - Die (um)
-   * - ``srp_tile``
-     - 5,099.9 + 1,404.5
-     - 75.60 x 165.24
-     - 77.76 x 167.40
-   * - ``srp_cond``
-     - 2,930.2 + 4 x 702.2
-     - 66.47 x 165.24
-     - 68.63 x 167.40
-   * - top west region
-     - input buffer, checker, decoder, BIST controller
-     - 4 wide
-     -
-   * - top east region
-     - power map 8.36 x 42 and 4 um of its halo, peak search, divider,
-       report formatter
-     - 12.36 wide
-     -
-   * - top south band
-     - reset synchronizer and pipeline, clock spine, west-east registers
-     - 5.83 tall
-     -
-
-The four-lane outline predates this rule. Its die is 435.888 x 175.50 um
-(76,498 um2, 2.484 to 1) with 612 rows of 0.27 um in each partition core,
-and its top regions start at 38.5%, because the east region was as wide as
-the power map and the part of its halo that the 6 um channel did not cover
-(R6 to R14). Its partition cores were sized from the first synthesis (R1,
-5,087.5 um2 of cells in the tile and 2,899.3 um2 in the conditioner), and
-the frozen netlists fill them to 52.1% and 52.2%.
+The flow plans channels of 6.372 um, and 10.288 um beside the east region.
+With 556 rows they would be 5.9 um. Placed on the partition grid, R16's top
+has channels of 6.14 to 6.55 um and 10.03 um beside the east region, top
+regions of 5.24 um (west) and 8.37 um (east) that start at 52.1%, and a die
+aspect ratio of exactly 2.5, as the floorplan check reports. The
+conditioner's four macros no longer fit three in a column above its east
+pins in a 150 um core, so bank 0's even macro stands on the south edge (see
+below).
 
 Every register that captures an input port or drives an output port is
 placed next to its pin before global placement and held there through it, so
@@ -1004,32 +958,31 @@ one gate whose only load is the register). A register that both captures an
 input and drives an output, as in the conditioner's configuration chain,
 stays at its input pin, and its output crosses the partition through
 buffers. The floorplan check fails when any of them is more than 10 um from
-its pin. In run R6 the farthest stood 5.7 um from its pin in the tile and
-5.4 um in the conditioner.
+its pin. In R16 the farthest stood 5.7 um from its pin among the tile's 196,
+5.5 um among the conditioner's 145 and 4.1 um among the top's 67.
 
 Each macro stands flush with an edge of its core, its pins (all on its west
 edge, on M4) facing the logic that uses them, with a 10 um halo on the pin
 side. The tile's delay table stands in the north-east corner, so the phasor
 generators pack against its read-data pins. The conditioner's bank 1 stands
 along the north edge, its odd macro in the north-east corner and its even
-macro west of it across a 14 um channel for the corner column's keep-out
-and the collars. Bank 0's odd macro stands below the corner on the east
-edge and its even macro on the south edge below bank 1's even one, so
-every macro lies on an edge and the east edge stays clear above the east
-pins. The power map stands in
-the north-east corner of the top's east region. The peak search, the divider
-and the report formatter then fill the region below it, next to tile 3's
-power return pins at the foot of its east edge and to the report pins. With
-the power map on the band (R8), its halo faced those pins, and the peak search
-was placed in the band under tile 3, some 250 um of wire from the report
-formatter. Partition pins are in fixed slots for
-every chain field, the same on the west and east edges, so each ``_in`` pin
-faces its neighbour's ``_out`` pin straight across the channel. The
-partitions' scan pins stand at the foot of their west and east edges, just
-above the south band, and the top's ``scan_in`` and ``scan_out`` ports take
-the lowest slots of the west and east edges. Each scan net then runs along the band,
-whose rows hold its repeaters, since no cell of the top can stand over a
-partition or in a channel.
+macro west of it across a 14 um channel for the corner column's keep-out and
+the collars. Bank 0's odd macro stands below the corner on the east edge and
+its even macro on the south edge, under bank 1's even one and west of the
+south pins. Every macro then lies on an edge, and the east edge stays clear
+above the east pins. The power map stands in the north-east corner of the
+top's east region. The peak search, the divider and the report formatter
+then fill the region below it, next to tile 3's power return pins at the
+foot of its east edge and to the report pins. With the power map on the band
+(R8), its halo faced those pins, and the peak search was placed in the band
+under tile 3, some 250 um of wire from the report formatter. Partition pins
+are in fixed slots for every chain field, the same on the west and east
+edges, so each ``_in`` pin faces its neighbour's ``_out`` pin straight
+across the channel. The partitions' scan pins stand at the foot of their
+west and east edges, just above the south band, and the top's ``scan_in``
+and ``scan_out`` ports take the lowest slots of the west and east edges.
+Each scan net then runs along the band, whose rows hold its repeaters, since
+no cell of the top can stand over a partition or in a channel.
 
 Budgets
 -------
@@ -1043,22 +996,26 @@ block for an input path on the west side and 417 ps for an output path on the
 east side, so both ends of each stream are registered right at the pins.
 
 Flat timing counts the top's port budgets from the mean clock arrival at
-every level's registers, and most of those are partition registers. They lie
-some 20 ps after the top's own registers (19.2 ps at SS in R13), because the
-top is balanced to the partitions' port registers, which the port taps clock
-early. The top's own sign-off counts from its own mean, so it gives an input
-path about 20 ps more than flat timing does. The top's flow constraints
-therefore take that difference off every input budget. Before the tree the
-flow estimates it from the partitions' timing views, which give the mean
-arrival and count of all registers and of the port registers, with the top's
-registers level with the port registers::
+every level's registers, and most of those are partition registers. That
+mean lies some 20 to 30 ps after the top's own registers (30.6 ps at SS in
+R16), because the top is balanced to the partitions' port registers, which
+the port taps clock early. The top's own sign-off counts from its own mean,
+so it gives an input path that much more than flat timing does. The top's
+flow constraints therefore take the difference off every input budget.
+Before the tree the flow estimates it from the partitions' timing views,
+which give the mean arrival and count of all registers and of the port
+registers, with the top's registers level with the port registers::
 
     margin = sum over partitions of n * (mean - port mean) / (all registers)
 
 Once the tree is built, the clock tree stage measures it from the arrival at
 each partition's clock pin and the top's own registers, keeps it in the
-database and prints both figures. An output gains the same difference in
-flat timing and needs no margin. Release 1.1 used a fixed 25 ps.
+database and prints both figures. The ECO measures it once more on the
+route stage's extraction and repairs against that figure, because the top's
+own tree comes out earlier after extraction than on the estimate. In R16
+the margin was 27.0 ps from the views, 15.3 ps on the tree and 25.3 ps
+extracted. An output gains the same difference in flat timing and needs no
+margin.
 
 A partition gives 40% of the period to the logic inside it on each side of a
 channel, so its port constraints are 60% (533 ps) outside. A path from a
@@ -1066,7 +1023,9 @@ register in one partition to a register in the next then has 356 ps inside
 the two partitions together and 178 ps (20%) for the channel wire, the clock
 skew between levels and OCV. With a register at every pin and buffers only
 behind it, the inside part is a short wire and the budget is ample. In
-``shift`` every port has 40% of the 10 ns period.
+``shift`` every port has 40% of the 10 ns period. Hold at the partition
+boundaries has budgets of its own, derived in the partition note
+("Partition abstracts and budgets", section "Hold budgets").
 
 The fakerams have only a typical timing view, so they are derated by 10% in
 sign-off. Their clock to output is 218 ps (240 ps derated) and they need
@@ -1075,14 +1034,18 @@ right at the macro pins and end in a register at the read-data pins, so they
 keep more than 50 ps of setup slack even with the BIST multiplexers in front
 of the input registers. Each macro is clocked ahead of its interface
 registers, which the write side's setup slack of about 400 ps allows, so
-the hold requirement is met without some 900 hold buffers. The lead has a
-window at each corner. The write side's hold gives its lower edge, and the
-read side's hold, at the capture registers next to the read-data pins, its
-upper edge. Because the macro's one view gives the same clock to output at
-every corner while the registers' clocks slow down at SS, the write side
-binds at FF and the read side at SS. The clock tree stage sets each macro's
-clock where the worse slack of the two sides is largest, over both corners,
-which puts the leads near 30 to 70 ps at FF and 50 to 115 ps at SS.
+the hold requirement is met without some 900 hold buffers. The macro's
+clock lead has a window at each corner. The write side's hold gives its
+lower edge, and the read side's hold, at the capture registers next to the
+read-data pins, its upper edge. Because the macro's one view gives the same
+clock to output at every corner while the registers' clocks slow down at SS,
+the write side binds at FF and the read side at SS. The clock tree stage
+sets each macro's clock where the worst hold slack of the two sides, taken
+over SS and FF, is level. It counts the read side 40 ps short at SS and
+25 ps short at FF, because the extracted clock of a far macro came that much
+earlier than the stage's estimate (R15). In R16 this put the leads at 24.5
+to 67.7 ps at FF and 50.0 to 113.7 ps at SS, figures that rest on the
+macros' typical view and are estimates.
 
 Latency
 -------
@@ -1090,11 +1053,11 @@ Latency
 The latency from the transfer of a window's last sample to its report must be
 the same for every window and at most 65,536 / ``LANES`` + 96 cycles, so the
 96 cycles beyond steering are what the design may spend on conditioning, the
-broadcast, the return chain and the report. The budget below is the plan,
-and the measured figure is the one that the testbench prints. Only the
-steering row depends on the lane count. The rows follow the schedule above,
-and the last one is an estimate: the four-lane block measures 16,463 cycles,
-seven fewer than the table.
+broadcast, the return chain and the report. The rows below follow the
+schedule above, and only the steering row depends on the lane count. The
+last row is an estimate, and the figure that counts is the one that the
+testbench prints. It is the same for every window, 79 cycles beyond
+steering and seven under the plan at both lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -1122,6 +1085,31 @@ seven fewer than the table.
    * - total
      - 32,854
      - 16,470
+   * - measured by the testbench
+     - 32,847 (R16)
+     - 16,463 (R14)
    * - limit
      - 32,864
      - 16,480
+
+Four lanes
+----------
+
+``make LANES=4`` builds the same RTL with four lanes a tile, which was the
+design of release 1.1 (commit ``851bc12``). Its last whole sign-off, run
+R14, passed at every level and met flat timing in every mode. Its frozen
+synthesis (the netlists of R4) has 37,316 standard cells (5,099.9 um2) in
+the tile, 20,994 (2,930.2 um2) in the conditioner and 5,602 (730.5 um2) in
+the top's own logic, so 175,860 cells with the four tiles. Almost all of the
+difference from two lanes lies in the tile's lanes (13,840 cells) and phasor
+generators (9,416 cells), which halve at two lanes.
+
+The four-lane outline of R14 predates the outline rule above. Its die is
+435.888 x 175.50 um (76,498 um2, 2.484 to 1), every partition core has 612
+rows of 0.27 um (a tile of 77.76 x 167.40 um and a conditioner of
+68.63 x 167.40 um), and the top's regions start at 38.5%. Under the present
+rule, a floorplan of the four-lane top on release 1.1's partition abstracts
+gave a die of 438.750 x 175.500 um at exactly 5:2, channels of 6.8 um and
+regions at 52.0% (R15). Since R14 the four-lane flow has gone no further
+than the tile's placement in CI, and from release 2.0 CI runs only the
+four-lane lock, design and testbench.
