@@ -4,9 +4,9 @@ BIST and scan
 All nine SRAMs are tested at speed by one March C- controller in the top's
 west region, and every flip-flop but the two of the reset synchronizer sits
 on one of 16 scan chains. The port behaviour of both is in the interface
-document ("Mackenzie-SRP interface", sections "Memory BIST" and "Scan"). This
-note describes how they are built and gives the figures of the current
-layouts.
+specification ("Mackenzie-SRP interface", sections "Memory BIST" and
+"Scan"). This note describes how they are built and gives the figures of the
+two-lane layouts of run R16.
 
 Memory BIST
 -----------
@@ -73,6 +73,34 @@ step. The settle element gives the last compares and the ``bs_fail`` chain
 time to reach the east region before the status report is asked for. It is
 far longer than the few register stages of those chains need.
 
+Each macro receives the 2,560 operations (1,280 writes and 1,280 reads) in
+as many consecutive cycles, one register stage later for each partition that
+the command has passed. Counted in edges of ``clk`` from the release (see
+"Cycle count"), a macro clocks its operations at these edges:
+
+.. list-table:: Operations at each macro, from a simulation of R16's RTL
+   :header-rows: 1
+
+   * - Macros
+     - Operations
+     - First
+     - Last
+   * - ``u_cond.u_ram_b0e``, ``u_ram_b0o``, ``u_ram_b1e``, ``u_ram_b1o``
+     - 2,560 each
+     - 11
+     - 2,570
+   * - ``u_tile<s>.u_ram_delay``
+     - 2,560
+     - 12 + s
+     - 2,571 + s
+   * - ``u_ram_map``
+     - 2,560
+     - 16
+     - 2,575
+
+The power map's last read is compared at edge 2,576, some 250 cycles before
+the status request.
+
 Compare and verdict
 ~~~~~~~~~~~~~~~~~~~
 
@@ -89,8 +117,8 @@ Status report
 ~~~~~~~~~~~~~
 
 The top sends exactly one BIST status report (kind 11) per run. Its format is
-in the interface document (section "Reports"). The bits map to the instances
-as follows.
+in the interface specification (section "Reports"). The bits map to the
+instances as follows.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +165,13 @@ released:
    out_valid register             edge 2,825
    out_valid first sampled high   edge 2,826
 
-The testbench measured the same 2,826 cycles (``FIGURE bist_cycles``, run
-``test=bist`` of the top's sign-off run on the R14 layout), against the
-specification's limit of 12,000. The figure is set by the RTL alone and does
-not change with the layout. The same run planted a fault (bit 0 of word 77
-stuck) in three sets of macro models, and each report named exactly those
-macros (``fault_bits`` is a hexadecimal mask):
+The testbench measured the same 2,826 cycles (``FIGURE bist_cycles``, test
+``test=bist`` of the top's sign-off run of R16), against the specification's
+limit of 12,000. The gate-level simulation of R16's final netlist in the same
+run gave 2,826 as well. The figure is set by the RTL alone and changes
+neither with the layout nor with the lane count. The same run planted a
+fault (bit 0 of word 77 stuck) in three sets of macro models, and each
+report named exactly those macros (``fault_bits`` is a hexadecimal mask):
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +192,60 @@ macros (``fault_bits`` is a hexadecimal mask):
      - ``uramb0e``, ``uramb1o``, ``urammap``
      - 0x109
 
-The ``bist`` mode is timed at 889 ps with ``bist_mode`` high. The top's
-sign-off run on the R14 layout meets setup in ``bist`` as in ``func``, by
-44.0 ps at SS.
+The bench passes a fault run only if the report's fail bits equal the mask,
+and each of the three runs passed, in RTL and at gate level.
+
+Timing at speed
+~~~~~~~~~~~~~~~
+
+The ``bist`` mode is timed at 889 ps with ``bist_mode`` high. Every level of
+R16 meets it with the same figures as ``func``, because the worst paths of
+both modes are the same:
+
+.. list-table:: ``bist`` mode in R16's sign-off runs (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+   * - ``srp_top``
+     - +39.4
+     - +7.9
+     - +37.6
+   * - ``srp_cond``
+     - +14.9
+     - +8.7
+     - +25.9
+   * - ``srp_tile``
+     - +27.7
+     - +8.6
+     - +43.6
+   * - flat, across the levels
+     - +8.8
+     - +7.9
+     - +37.7
+
+The paths through the memories are estimates, because the macros have only
+a typical timing view. Timed in ``bist`` at SS on each level's final layout
+and sign-off parasitics, the tightest path out of every macro is the read
+word into its collar's compare and fail bit:
+
+.. list-table:: Setup slack of the memory paths in ``bist`` at SS, R16 (ps, estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Into the macro
+     - Out of the macro
+   * - ``u_ram_b0e``, ``u_ram_b0o``, ``u_ram_b1e``, ``u_ram_b1o``
+     - 410.3, 443.0, 340.9, 358.2
+     - 292.0, 243.7, 290.5, 227.9
+   * - ``u_ram_delay`` (each tile)
+     - 514.7
+     - 176.6
+   * - ``u_ram_map``
+     - 321.5
+     - 325.4
 
 Scan
 ----
@@ -189,36 +269,37 @@ net from ``scan_in`` runs along the south band to the partition's scan pin
 at the foot of its west edge, and from the pin at the foot of its east edge
 on to ``scan_out``, with repeaters only.
 
-.. list-table:: Chains of R14, every one shifted by ``scan_shift.py`` on the final netlists
+.. list-table:: Chains of R16, every one shifted in simulation of the final netlists
    :header-rows: 1
 
    * - Top port bits
      - Passes
      - Flops a chain
-     - At ``scan_out``
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - the top's own logic, chains 0 and 1
-     - 505, 506
-     - inverted, as sent
+     - 506, 506
    * - ``scan_in[3:2]``, ``scan_out[3:2]``
      - ``u_cond``, its chains 0 and 1
-     - 1,589, 1,590
-     - inverted, as sent
+     - 1,590, 1,590
    * - ``scan_in[4 + 3s + 2 : 4 + 3s]``, same bits of ``scan_out``
      - ``u_tile<s>``, its chains 0 to 2
-     - 1,932, 1,933, 1,933
-     - as sent, inverted, inverted
+     - 1,800, 1,800, 1,800
 
-That is 16 chains and 27,382 flops, the longest 1,933 against the
+That is 16 chains and 25,792 flops, the longest 1,800 against the
 specification's limit of 3,000. ``SDFHx1`` has only an inverted output, and
 the next flop's SI takes it directly, so the data inverts at every flop. A
 bit shifted in leaves ``scan_out`` after as many cycles as the chain has
-flops, inverted when that number is odd.
+flops, inverted when that number is odd. Every chain of R16 has an even
+length, so every bit leaves as it was sent.
 
-Within a level, the stitching sorts the scan flops from south to north and
-gives each chain a band of equal count. A chain then runs through its band
-from west to east in columns 4 um wide, counted from the level's origin, up
-the even columns and down the odd ones.
+Within a level, the stitching sorts the scan flops from south to north after
+global placement and gives each chain a band of equal count. In its band a
+chain runs through the flops of one clock net (a clock gate's output or the
+ungated clock) after another, each from west to east in columns 4 um wide,
+counted from the level's origin, up the even columns and down the odd ones.
+A hop between two clock nets crosses two branches of the tree and takes hold
+buffers at FF, so the chains keep such hops few. R16 has 888 hold buffers on
+scan hops in each tile, 90 in the conditioner and 113 in the top.
 
 The lengths and the order change with every placement. The place stage
 (``flow/scripts/scan_stitch.tcl``) writes each chain's length and its first
@@ -241,7 +322,7 @@ Shift and capture
      - 1
      - 1
      - 0
-     - up to 100 MHz, 1,933 cycles to load the longest chain
+     - up to 100 MHz, 1,800 cycles to load the longest chain
    * - capture
      - 1
      - 0
@@ -251,8 +332,40 @@ Shift and capture
 A load shifts as many cycles as the longest chain, with each shorter chain's
 pattern padded at its front. Unload overlaps the next load. The ``shift``
 mode is timed at 10 ns with 40% of the period outside the block on every
-port. In R14 the flat timing across the levels meets hold in ``shift`` by
-13.3 ps at FF.
+port. Setup has ample room at that period. Hold is the same as in ``func``
+at every level, because the worst hold path at each corner is the same in
+both modes, a functional path into a flop's D input or into a memory, and
+no scan hop comes closer:
+
+.. list-table:: ``shift`` mode in R16 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+   * - ``srp_top``
+     - +4,853.7
+     - +7.9
+     - +37.6
+   * - ``srp_cond``
+     - +5,482.6
+     - +8.7
+     - +25.9
+   * - ``srp_tile``
+     - +5,112.4
+     - +8.6
+     - +43.6
+   * - flat, across the levels
+     - met, no figure kept
+     - +7.9
+     - +45.6
+
+The figures of each level are from its sign-off run, and the top's setup is
+that of its clock group (the ``rst_n`` bound has +847.7 ps in every mode).
+Flat timing's worst hold in ``shift`` at FF is at a data input of the power
+map (``u_ram_map.g_ram.u_macro/wd_in[22]``), as in ``func``, and so rests on
+the memory's typical hold figure.
 
 Limits of the scan test
 ~~~~~~~~~~~~~~~~~~~~~~~
