@@ -186,7 +186,7 @@ requirements. Each finding below came with the report lines that show it.
      - ``scripts/check_floorplan.tcl`` (5.7 um at most in R10). Sign-off
        port skew 29.1 ps (tile) and 43.1 ps (conditioner) in R11, against
        66.9 ps in R8, and both partitions meet setup and hold
-       (``runs/r10_clean_signoff.rst``).
+       (run record "R10 to R12").
    * - C4
      - After repairing one slew buffer and four hold buffers, the ECO stage's
        detailed route rerouted the whole die and ended with 169 or about 790
@@ -201,7 +201,7 @@ requirements. Each finding below came with the report lines that show it.
        ECO checks any routes of its own in a session of its own and falls
        back to its swaps, which on R12's tile dropped 9 hold buffers with 11
        markers and kept 39 swaps; the tile then passed sign-off. GRT-0703 came from removing hold buffers,
-       which the ECO no longer does (``runs/r9_port_taps_and_east_region.rst``).
+       which the ECO no longer does (run record "R9").
    * - C5
      - One repair buffer drove 106 loads, 0.328 ns of slew against 0.32 at
        FF.
@@ -215,7 +215,7 @@ requirements. Each finding below came with the report lines that show it.
      - serious
      - The grid at the power map is designed from the IR map.
      - Sign-off ``ir`` of the top: 0.79% in R8, 0.27% at the power map in
-       R6a (``runs/r6_top_closure.rst``).
+       R6a (run record "R6").
    * - C7
      - ``scan_in[14]`` crossed the die in three repeater stages of 130 ps
        (-20.5 ps in flat ``func``), and flat hold missed by 1.7 ps at
@@ -228,13 +228,13 @@ requirements. Each finding below came with the report lines that show it.
        because flat timing counts the top's input budgets from a later
        mean, and the top's flow now gives its inputs 25 ps for it. R14
        meets every mode (setup +16.6 ps, hold +3.5 ps,
-       ``runs/r14_flat_timing.rst``).
+       run record "R14").
    * - C8
      - The conditioner's mutants were caught 24 of 30.
      - serious
      - New samples in the ``config`` and ``reset`` cases catch four of the
        six survivors. The other two cannot be seen at the ports under the
-       interface's rules (``runs/r2_mutants.rst``).
+       interface's rules (run record "R2").
      - Sign-off ``mutants``: 28 of 30 and 18 of 20.
    * - C9
      - The first placement record said that the lanes hold 64 real 8x8
@@ -269,7 +269,7 @@ requirements. Each finding below came with the report lines that show it.
      - Each closure pass ends with one whole ``make signoff`` from a clean
        checkout.
      - R10 to R14, each from a fresh clone with an empty ``build/``
-       (``runs/r10_clean_signoff.rst``, ``runs/r14_flat_timing.rst``). R13
+       (run records "R10 to R12" and "R14"). R13
        and R14 end SIGNOFF PASS at every level, and R14, on release 1.1,
        also meets flat timing.
 
@@ -346,7 +346,7 @@ the two-lane configuration.
        where the partitions, the power map and its channel are.
      - minor
      - The picture draws the partitions' outlines and the macros.
-     - ``make picture``, ``runs/pictures/srp_top_lanes2_final.png`` (R15).
+     - ``make picture``, the README picture (R15, and R17 for release 2.0).
    * - D7
      - A level whose lock copy differs from the lock fails its verdict.
      - minor
@@ -410,6 +410,7 @@ The first full pass at two lanes (R15) was read at its README, its record,
 its three layout pictures, the level files of the tile and the conditioner,
 the clock tree, route and ECO scripts, the conditioner's port constraints
 and the pending list. The rows below are what R16 changed for each finding.
+The release run of 2.0 (R17) gave the same layouts and every figure again.
 
 .. list-table::
    :header-rows: 1

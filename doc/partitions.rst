@@ -3,10 +3,11 @@ Partition abstracts and budgets
 
 ``srp_top`` contains two hardened partitions, the conditioner ``srp_cond``
 (placed once, as ``u_cond``) and the steering tile ``srp_tile`` (placed four
-times, as ``u_tile0`` to ``u_tile3``). Each is routed on its own, and the top
-sees it only through its abstract LEF and its timing views, which are
+times, as ``u_tile0`` to ``u_tile3``). Each is routed on its own, and the
+top sees it only through its abstract LEF and its timing views, which are
 written from the partition's final database. The figures below are those of
-the two-lane block, from run R16 unless another run is named.
+the two-lane block, from run R17 (release 2.0, whose final databases are
+identical to those of the closure run R16) unless another run is named.
 
 Outline and placement
 ---------------------
@@ -116,12 +117,12 @@ memories' typical-only view and are estimates.
 
 .. include:: insertion_delays.inc
 
-In R16 the SS views put the latest register 292.0 ps after the clock pin in
+In R17 the SS views put the latest register 292.0 ps after the clock pin in
 the tile and 306.5 ps in the conditioner. The same comment gives the mean
 arrival at all registers and at the port registers, from which the top's
 flow estimates its flat input margin (specification, "Budgets").
 
-.. list-table:: Mean clock arrival in the views of R16 (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival in the views of R17 (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Level
@@ -281,7 +282,7 @@ allows a ``-min`` of up to 2.1% of the period (18.7 ps) at its inputs in
 
 The top times the boundaries against the partitions' views, and flat
 timing checks both sides together, so a level step above 20 ps shows there
-as a hold miss. In R16 the largest step at FF was 9.7 ps, from tile 2 to
+as a hold miss. In R17 the largest step at FF was 9.7 ps, from tile 2 to
 tile 3. No chain output needed a hold buffer for its budget. The inputs
 took 292 hold buffers in the tile and 459 in the conditioner, about three
 on each conditioner input, because its west port registers are clocked
@@ -298,7 +299,7 @@ timing view cannot show a constant.
 Results
 -------
 
-Each level's whole sign-off run of R16 ended SIGNOFF PASS. Setup and hold
+Each level's whole sign-off run of R17 ended SIGNOFF PASS. Setup and hold
 are the worst over ``func``, ``bist`` and ``shift``, with extracted
 parasitics and 5% OCV, and the port skew is the largest distance of a port
 register from its level's mean clock arrival, against the specification's
@@ -342,7 +343,7 @@ Views
 -----
 
 Each partition is handed over as these files, written from the final
-database of R16 and its whole sign-off run:
+database of R17 and its whole sign-off run:
 
 .. list-table::
    :header-rows: 1

@@ -491,6 +491,60 @@ macros excluded.
      - 0
      - 0
      - 953
+   * - R17
+     - ``srp_tile``
+     - release 2.0, clean ``make signoff``, SIGNOFF PASS, layout identical to R16
+     - +27.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,458
+   * - R17
+     - ``srp_cond``
+     - release 2.0, clean ``make signoff``, SIGNOFF PASS, layout identical to R16
+     - +14.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,496
+   * - R17
+     - ``srp_top``
+     - release 2.0, clean ``make signoff``, SIGNOFF PASS, flat timing met, layout identical to R16
+     - +39.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 953
+   * - R18
+     - ``srp_tile``
+     - four lanes on the release flow, global route (flow estimate, after repair)
+     - +8.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not judged
+     - not taken
+   * - R18
+     - ``srp_cond``
+     - four lanes on the release flow, global route (flow estimate, after repair)
+     - -7.6
+     - -8.7
+     - +11.6 (FF)
+     - 0
+     - not judged
+     - not taken
+   * - R18
+     - ``srp_top``
+     - four lanes on the release flow, global route (flow estimate, after repair)
+     - +14.8
+     - 0
+     - +13.3 (FF)
+     - 0
+     - not judged
+     - not taken
 
 Records
 -------
@@ -528,3 +582,8 @@ Records
 - ``r16_two_lane_closure.rst``: the two-lane hold misses by class, the
   memory clock windows, the boundary hold budgets, the scan order by clock
   net, the ECO's routes in sessions of their own, and R16.
+- ``r17_release.rst``: release 2.0's ``make signoff`` from a clean clone,
+  its time line and verdicts, and its layouts against R16's.
+- ``r18_four_lanes.rst``: the four-lane configuration on the release flow
+  through global routing, and the power grid's repair of row pieces that no
+  strap reaches.
