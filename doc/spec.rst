@@ -1110,6 +1110,7 @@ rows of 0.27 um (a tile of 77.76 x 167.40 um and a conditioner of
 68.63 x 167.40 um), and the top's regions start at 38.5%. Under the present
 rule, a floorplan of the four-lane top on release 1.1's partition abstracts
 gave a die of 438.750 x 175.500 um at exactly 5:2, channels of 6.8 um and
-regions at 52.0% (R15). Since R14 the four-lane flow has gone no further
-than the tile's placement in CI, and from release 2.0 CI runs only the
+regions at 52.0% (R15). Run R18 took the four-lane configuration through
+the release flow to detailed routing at every level, with that die, its
+regions at 52.0% and no overflow, but no sign-off run. CI runs the
 four-lane lock, design and testbench.

@@ -38,7 +38,9 @@ OPENROAD_FILES = $(LEVEL_FILES) flow/scripts/load.tcl $(PARTITION_VIEWS)
 SDC_FILES = $(wildcard constraints/$(LEVEL)/*.sdc)
 
 STAMPS = $(BUILD)/stamps
-RUN = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) \
+# Named apart from RUN, which names a run for the hand-off and its documents
+# and can come down from make signoff RUN=R19
+STAGE_ENV = cd $(CURDIR) && LEVEL=$(LEVEL) BUILD=$(BUILD) BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) \
   RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)"
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
@@ -99,7 +101,7 @@ $(STAMPS)/views.md5: $(BUILD)/6_final.odb FORCE
 define run_stage
 	@echo "$(LEVEL): $(1)"
 	@start=$$(date +%s); \
-	  $(RUN) $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  $(STAGE_ENV) $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
 	  echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time; \
 	  if [ $$status -ne 0 ]; then tail -40 $(BUILD)/logs/$(1).log; fi; \
 	  exit $$status
