@@ -18,7 +18,7 @@ export THREADS
 .PHONY: all test model cases bench bench-short bench-lanes descriptions mutants early flow-ci floorplan-check own-checks picture \
   signoff layouts final-checks synth place clean \
   unit-cells layout-srp_tile layout-srp_cond layout-srp_top signoff-srp_tile signoff-srp_cond signoff-srp_top \
-  handoff handoff-check pin-order insertion-delays
+  handoff handoff-check pin-order insertion-delays budgets
 
 all: test
 

@@ -296,6 +296,21 @@ conditioner drives bits 8 to 4 of ``bs_fail_out`` low, because those bits
 belong to the tiles, and the top holds them at 0 by case analysis, because a
 timing view cannot show a constant.
 
+Boundary timing as built
+------------------------
+
+The table below is written from the partitions' SS and FF timing views by
+``make budgets RUN=R17``, and gives what each port needs from the top as
+built. Every figure counts from the clock edge at the partition's ``clk``
+pin and holds the partition's own insertion delay, so an input with a setup
+of -84 ps may arrive up to 84 ps after that edge. The setup is the latest of
+the port's bits and edges, the hold and the SS clock to output the largest,
+and the FF clock to output the smallest. The static controls have a hold arc
+only, because the views are written in ``func`` with their values set by
+case analysis.
+
+.. include:: budgets.inc
+
 Results
 -------
 

@@ -13,7 +13,7 @@ HANDOFF_ARGS = --build-root $(BUILD_ROOT) --signoff $(SIGNOFF_DIR)$(if $(SIGNOFF
 # its build folder.
 DOCUMENTS = $(if $(SIGNOFF_VARIANT),$(BUILD_ROOT)/doc,doc)
 
-.PHONY: handoff handoff-check pin-order insertion-delays
+.PHONY: handoff handoff-check pin-order insertion-delays budgets
 
 # Every level's views from its final database, with the netlist and SPEF of
 # its sign-off run, which flat timing reads as well. The check then compares
@@ -36,3 +36,7 @@ pin-order:
 insertion-delays:
 	@mkdir -p $(DOCUMENTS)
 	$(PYTHON) scripts/handoff.py clocks --layouts $(LAYOUTS) --run "$(RUN)" --table $(DOCUMENTS)/insertion_delays.inc
+
+budgets:
+	@mkdir -p $(DOCUMENTS)
+	$(PYTHON) scripts/budgets.py --layouts $(LAYOUTS) --run "$(RUN)" --table $(DOCUMENTS)/budgets.inc

@@ -118,7 +118,10 @@ so a run of the final commit repeats the grid stage and gives the same
 layouts.
 
 The hand-off's ``RECORD`` names no run, because ``make signoff`` was
-started without ``RUN`` (``make signoff RUN=R17`` passes it on). The
+started without ``RUN``. Given on the command line, ``RUN`` then also
+replaced the flow's own stage command prefix of the same name, so the next
+try (R19) stopped in synthesis with ``/bin/sh: 1: R19: not found``. The
+prefix is now ``STAGE_ENV``. The
 generated documents were written from R17's layouts:
 ``make pin-order RUN=R17``, ``make insertion-delays RUN=R17`` and the layout
 picture ``make picture LEVEL=srp_top STAGE=6_final``.

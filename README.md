@@ -112,6 +112,7 @@ Other targets:
     make handoff                       the hand-off views in build/handoff, checked against what flat timing read
     make pin-order RUN=R17             the pin order document from the final layouts
     make insertion-delays RUN=R17      the insertion delay table from the timing views
+    make budgets RUN=R17               the partitions' boundary timing from the timing views
     make unit-cells                    cells and area of each level by unit
     make final-checks                  the project's own checks on the final layouts
     make place LEVEL=srp_cond          flow of one level up to placement
