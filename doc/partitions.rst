@@ -305,9 +305,9 @@ built. Every figure counts from the clock edge at the partition's ``clk``
 pin and holds the partition's own insertion delay, so an input with a setup
 of -84 ps may arrive up to 84 ps after that edge. The setup is the latest of
 the port's bits and edges, the hold and the SS clock to output the largest,
-and the FF clock to output the smallest. The static controls have a hold arc
-only, because the views are written in ``func`` with their values set by
-case analysis.
+and the FF clock to output the smallest. The static controls (and ``tile_id``)
+have a hold arc only, because the flow SDC leaves out their setup paths at
+889 ps, which ``shift`` times at 10 ns.
 
 .. include:: budgets.inc
 

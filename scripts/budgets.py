@@ -74,8 +74,8 @@ def port_rows(level, layouts):
     rows = []
     for port in sorted(ports, key=lambda name: (ports[name]["direction"], name)):
         entry = ports[port]
-        # A static control has a hold arc only, since the view is written in
-        # func with its value set by case analysis.
+        # A static control has a hold arc only, since the flow SDC leaves out
+        # its setup paths at 889 ps.
         if entry["direction"] == "input":
             cells = [worst(max, entry["setup"]), worst(max, entry["hold"]), "", ""]
         else:
