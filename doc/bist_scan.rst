@@ -6,7 +6,7 @@ west region, and every flip-flop but the two of the reset synchronizer sits
 on one of 16 scan chains. The port behaviour of both is in the interface
 specification ("Mackenzie-SRP interface", sections "Memory BIST" and
 "Scan"). This note describes how they are built and gives the figures of the
-two-lane layouts of run R17, the release run of 2.0, whose final databases
+two-lane layouts of run R19, the release run of 2.0, whose final databases
 are identical to those of the closure run R16.
 
 Memory BIST
@@ -167,8 +167,8 @@ released:
    out_valid first sampled high   edge 2,826
 
 The testbench measured the same 2,826 cycles (``FIGURE bist_cycles``, test
-``test=bist`` of the top's sign-off run of R17), against the specification's
-limit of 12,000. The gate-level simulation of R17's final netlist in the same
+``test=bist`` of the top's sign-off run of R19), against the specification's
+limit of 12,000. The gate-level simulation of R19's final netlist in the same
 run gave 2,826 as well. The figure is set by the RTL alone and changes
 neither with the layout nor with the lane count. The same run planted a
 fault (bit 0 of word 77 stuck) in three sets of macro models, and each
@@ -200,10 +200,10 @@ Timing at speed
 ~~~~~~~~~~~~~~~
 
 The ``bist`` mode is timed at 889 ps with ``bist_mode`` high. Every level of
-R17 meets it with the same figures as ``func``, because the worst paths of
+R19 meets it with the same figures as ``func``, because the worst paths of
 both modes are the same:
 
-.. list-table:: ``bist`` mode in R17's sign-off runs (ps)
+.. list-table:: ``bist`` mode in R19's sign-off runs (ps)
    :header-rows: 1
 
    * - Level
@@ -232,7 +232,7 @@ a typical timing view. Timed in ``bist`` at SS on each level's final layout
 and sign-off parasitics, the tightest path out of every macro is the read
 word into its collar's compare and fail bit:
 
-.. list-table:: Setup slack of the memory paths in ``bist`` at SS, R17 (ps, estimates)
+.. list-table:: Setup slack of the memory paths in ``bist`` at SS, R19 (ps, estimates)
    :header-rows: 1
 
    * - Macro
@@ -270,7 +270,7 @@ net from ``scan_in`` runs along the south band to the partition's scan pin
 at the foot of its west edge, and from the pin at the foot of its east edge
 on to ``scan_out``, with repeaters only.
 
-.. list-table:: Chains of R17, every one shifted in simulation of the final netlists
+.. list-table:: Chains of R19, every one shifted in simulation of the final netlists
    :header-rows: 1
 
    * - Top port bits
@@ -290,7 +290,7 @@ That is 16 chains and 25,792 flops, the longest 1,800 against the
 specification's limit of 3,000. ``SDFHx1`` has only an inverted output, and
 the next flop's SI takes it directly, so the data inverts at every flop. A
 bit shifted in leaves ``scan_out`` after as many cycles as the chain has
-flops, inverted when that number is odd. Every chain of R17 has an even
+flops, inverted when that number is odd. Every chain of R19 has an even
 length, so every bit leaves as it was sent.
 
 Within a level, the stitching sorts the scan flops from south to north after
@@ -299,7 +299,7 @@ chain runs through the flops of one clock net (a clock gate's output or the
 ungated clock) after another, each from west to east in columns 4 um wide,
 counted from the level's origin, up the even columns and down the odd ones.
 A hop between two clock nets crosses two branches of the tree and takes hold
-buffers at FF, so the chains keep such hops few. R17 has 888 hold buffers on
+buffers at FF, so the chains keep such hops few. R19 has 888 hold buffers on
 scan hops in each tile, 90 in the conditioner and 113 in the top.
 
 The lengths and the order change with every placement. The place stage
@@ -338,7 +338,7 @@ at every level, because the worst hold path at each corner is the same in
 both modes, a functional path into a flop's D input or into a memory, and
 no scan hop comes closer:
 
-.. list-table:: ``shift`` mode in R17 (ps)
+.. list-table:: ``shift`` mode in R19 (ps)
    :header-rows: 1
 
    * - Level

@@ -346,7 +346,7 @@ the two-lane configuration.
        where the partitions, the power map and its channel are.
      - minor
      - The picture draws the partitions' outlines and the macros.
-     - ``make picture``, the README picture (R15, and R17 for release 2.0).
+     - ``make picture``, the README picture (R15, and R19 for release 2.0).
    * - D7
      - A level whose lock copy differs from the lock fails its verdict.
      - minor
@@ -410,7 +410,7 @@ The first full pass at two lanes (R15) was read at its README, its record,
 its three layout pictures, the level files of the tile and the conditioner,
 the clock tree, route and ECO scripts, the conditioner's port constraints
 and the pending list. The rows below are what R16 changed for each finding.
-The release run of 2.0 (R17) gave the same layouts and every figure again.
+The release run of 2.0 (R19) gave the same layouts and every figure again.
 
 .. list-table::
    :header-rows: 1

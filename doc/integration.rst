@@ -5,7 +5,7 @@ Mackenzie-SRP is delivered as one hard block, ``srp_top``, which contains
 its own hardened partitions (``srp_cond`` once and ``srp_tile`` four times)
 and is merged with them in its GDS. The block is built with two multiply
 lanes a tile, and every figure below is from the two-lane layouts of run
-R17, the release run of 2.0, whose final databases are identical to those of
+R19, the release run of 2.0, whose final databases are identical to those of
 the closure run R16, unless another run is named. The channelizer abuts the
 west edge and the event classifier lies east across the die, so the block
 takes samples on the west edge and sends reports from the east edge. Clock,
@@ -34,7 +34,7 @@ gives each pin's edge, layer, position and order along its edge, generated
 from the final layout, and is the reference for placing the channelizer's
 and the classifier's pins.
 
-.. list-table:: Pin spans in the final top layout of R17
+.. list-table:: Pin spans in the final top layout of R19
    :header-rows: 1
 
    * - Edge
@@ -121,7 +121,7 @@ figures below. The specification sets no figure for that part, so the chip
 must budget it on top of the block's 3% and feed every M9 strap along its
 length.
 
-.. list-table:: Static IR drop in R17's sign-off runs (% of 0.70 V)
+.. list-table:: Static IR drop in R19's sign-off runs (% of 0.70 V)
    :header-rows: 1
 
    * - Level
@@ -152,7 +152,7 @@ There is one clock, ``clk``, on the south edge. It runs at 889 ps
 (1.125 GHz) in ``func`` and ``bist`` and at 10 ns in ``shift``. The block's
 SDC assumes 27 ps of setup and 8 ps of hold uncertainty at its pin. Inside,
 a spine in the south band feeds the partitions' clock pins and the trees of
-the top's own regions. The clock tree stage of R17 put every spine tap
+the top's own regions. The clock tree stage of R19 put every spine tap
 between 476.6 and 493.3 ps at SS against a target of 491.5 ps, on
 global-route parasitics. On the final layouts the mean clock arrival of the
 levels differs by up to 46.7 ps at SS and 23.3 ps at FF (between the top's
@@ -165,7 +165,7 @@ again as a clock latency in the chip's timing. The minimum is the earliest
 register or memory clock pin with the early derate, and the maximum the
 latest with the late derate.
 
-.. list-table:: Insertion delay at the ``clk`` pin of ``srp_top`` in the R17 timing views (ps)
+.. list-table:: Insertion delay at the ``clk`` pin of ``srp_top`` in the R19 timing views (ps)
    :header-rows: 1
 
    * - Corner
@@ -182,14 +182,14 @@ latest with the late derate.
      - 260.8
 
 The port budgets below count from another figure, the mean clock arrival at
-the registers that the sign-off run measures in its own session. In R17 it is
+the registers that the sign-off run measures in its own session. In R19 it is
 439.3 ps at SS, 316.2 ps at TT and 244.7 ps at FF. The generated table below
 gives every level's insertion delay from the timing views of the run it
 names.
 
 .. include:: insertion_delays.inc
 
-For example, the SS view of R17 lets ``in_valid`` arrive up to 58.9 ps after
+For example, the SS view of R19 lets ``in_valid`` arrive up to 58.9 ps after
 the clock edge at the block's pin and asks it to hold for 274.7 ps after it,
 because the block's port registers are clocked some 460 ps after that edge
 (462.6 ps on average in the same view). A chip register that drives the pin meets both only if the chip's tree
@@ -202,11 +202,11 @@ Reset and test controls
 synchronizer in the south band takes it in. It must stay low for at least 4
 cycles of ``clk``, the specification's minimum reset length, which covers the
 synchronizer with margin. The pin is bounded to one functional period
-(889 ps) from the chip's driver and has no hold check. In R17 the bound is
+(889 ps) from the chip's driver and has no hold check. In R19 the bound is
 met by 847.7 ps at SS. The ports close within 3 cycles of ``rst_n`` falling.
 Counting as edge 0 the first edge of ``clk`` at which ``rst_n`` is sampled
 high again, ``in_ready`` is high after edge 8 (interface specification,
-"Reset"). The four-state reset check of R17, an RTL simulation in which
+"Reset"). The four-state reset check of R19, an RTL simulation in which
 every register starts unknown, found the same edge 8 and no cycle with
 ``in_ready`` or ``out_valid`` unknown after reset had acted.
 
@@ -292,10 +292,10 @@ The scan ports carry nothing in ``func`` and ``bist``, since ``scan_en`` is
 0 and ``scan_out`` is not read, but they keep a bound there. Each runs
 straight to or from a partition's scan port, which keeps 40% of the period
 inside, and leaves 25% of the period outside. The budget was set for the
-wider four-lane die and is kept. In R17 the pins of the longest such net are
+wider four-lane die and is kept. In R19 the pins of the longest such net are
 316 um apart. Hold is constrained with 0 outside at every port.
 
-In R17's sign-off run of ``srp_top`` the worst setup path at SS in ``func``
+In R19's sign-off run of ``srp_top`` the worst setup path at SS in ``func``
 and ``bist`` is a port path, from ``out_ready`` to ``out_data[2]``, with
 +39.4 ps.
 
@@ -309,7 +309,7 @@ sign-off run, which flat timing across the levels also reads, and the
 check at the end of the target compares the two. ``MANIFEST.md5`` lists
 the checksum of every delivered file (``md5sum -c MANIFEST.md5``), and
 ``RECORD`` gives the verdict of each level's sign-off run. The hand-off of
-R17 records SIGNOFF PASS at all three levels, and every file matches its
+R19 records SIGNOFF PASS at all three levels, and every file matches its
 checksum.
 
 .. list-table::
@@ -344,7 +344,7 @@ three netlists, link ``srp_top``, and annotate each level's SPEF on its
 instances. OpenSTA keeps one set of parasitics a corner, so the block's own
 flat timing merges the SPEF files into one. The kit has one extraction
 corner, so the three SPEF files of a level hold the same parasitics (one
-checksum a level in R17's hand-off).
+checksum a level in R19's hand-off).
 
 The SDC sets its port budgets with ``at_mean_arrival``, which comes from the
 sign-off command's SDC library (``sdc.tcl``) and measures the mean clock
@@ -352,7 +352,7 @@ arrival at the registers in the session. It returns a register clock pin
 nearest that mean as the reference of every budget. A tool without the
 procedure can give the same pins to ``-reference_pin``:
 
-.. list-table:: Reference pins of the port budgets in R17's sign-off run of ``srp_top``
+.. list-table:: Reference pins of the port budgets in R19's sign-off run of ``srp_top``
    :header-rows: 1
 
    * - Corner
@@ -378,7 +378,7 @@ estimates:
   delays with a derate of 10%, twice that of the cells (clock to output
   218 ps, 240 ps derated),
 - the 50 ps hold required at every memory input, and the memories' clock,
-  which the clock tree stage of R17 set 24.5 to 67.7 ps ahead of their
+  which the clock tree stage of R19 set 24.5 to 67.7 ps ahead of their
   registers at FF to meet it,
 - the memories' power (2.5 mW for each ``fakeram_256x64``, 4.0 mW for each
   ``fakeram_256x128`` and 1.5 mW for the power map, as given to sign-off)

@@ -355,7 +355,7 @@ window, as given below, and the testbench prints it as ``latency_cycles``.
      - 2,826
      - 2,826
 
-The testbench measured the latency and BIST figures in run R17 at two lanes
+The testbench measured the latency and BIST figures in run R19 at two lanes
 and in run R14 at four, with a spread of 0 over every window.
 
 Samples are taken at up to one a cycle, so a window can arrive in 2,048

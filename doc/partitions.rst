@@ -6,7 +6,7 @@ Partition abstracts and budgets
 times, as ``u_tile0`` to ``u_tile3``). Each is routed on its own, and the
 top sees it only through its abstract LEF and its timing views, which are
 written from the partition's final database. The figures below are those of
-the two-lane block, from run R17 (release 2.0, whose final databases are
+the two-lane block, from run R19 (release 2.0, whose final databases are
 identical to those of the closure run R16) unless another run is named.
 
 Outline and placement
@@ -117,12 +117,12 @@ memories' typical-only view and are estimates.
 
 .. include:: insertion_delays.inc
 
-In R17 the SS views put the latest register 292.0 ps after the clock pin in
+In R19 the SS views put the latest register 292.0 ps after the clock pin in
 the tile and 306.5 ps in the conditioner. The same comment gives the mean
 arrival at all registers and at the port registers, from which the top's
 flow estimates its flat input margin (specification, "Budgets").
 
-.. list-table:: Mean clock arrival in the views of R17 (ps after the ``clk`` pin)
+.. list-table:: Mean clock arrival in the views of R19 (ps after the ``clk`` pin)
    :header-rows: 1
 
    * - Level
@@ -282,7 +282,7 @@ allows a ``-min`` of up to 2.1% of the period (18.7 ps) at its inputs in
 
 The top times the boundaries against the partitions' views, and flat
 timing checks both sides together, so a level step above 20 ps shows there
-as a hold miss. In R17 the largest step at FF was 9.7 ps, from tile 2 to
+as a hold miss. In R19 the largest step at FF was 9.7 ps, from tile 2 to
 tile 3. No chain output needed a hold buffer for its budget. The inputs
 took 292 hold buffers in the tile and 459 in the conditioner, about three
 on each conditioner input, because its west port registers are clocked
@@ -300,7 +300,7 @@ Boundary timing as built
 ------------------------
 
 The table below is written from the partitions' SS and FF timing views by
-``make budgets RUN=R17``, and gives what each port needs from the top as
+``make budgets RUN=R19``, and gives what each port needs from the top as
 built. Every figure counts from the clock edge at the partition's ``clk``
 pin and holds the partition's own insertion delay, so an input with a setup
 of -84 ps may arrive up to 84 ps after that edge. The setup is the latest of
@@ -314,7 +314,7 @@ have a hold arc only, because the flow SDC leaves out their setup paths at
 Results
 -------
 
-Each level's whole sign-off run of R17 ended SIGNOFF PASS. Setup and hold
+Each level's whole sign-off run of R19 ended SIGNOFF PASS. Setup and hold
 are the worst over ``func``, ``bist`` and ``shift``, with extracted
 parasitics and 5% OCV, and the port skew is the largest distance of a port
 register from its level's mean clock arrival, against the specification's
@@ -358,7 +358,7 @@ Views
 -----
 
 Each partition is handed over as these files, written from the final
-database of R17 and its whole sign-off run:
+database of R19 and its whole sign-off run:
 
 .. list-table::
    :header-rows: 1

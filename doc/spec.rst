@@ -624,9 +624,9 @@ The conditioner's west tap cannot reach the 25 ps at FF. Its leaf takes
 about 70 ps at both corners, mostly wire, which does not slow down at SS as
 the rest of the tree does, so its registers come after the mean at FF while
 they are well before it at SS. Its inputs therefore take about three hold
-buffers each (459 in R17).
+buffers each (459 in R19).
 
-.. list-table:: Port taps after the clock tree stage in R17 (placement parasitics, ps from the mean)
+.. list-table:: Port taps after the clock tree stage in R19 (placement parasitics, ps from the mean)
    :header-rows: 1
 
    * - Level
@@ -660,7 +660,7 @@ buffers each (459 in R17).
      - -21.6
      - -7.7
 
-In R17 the timing views put a partition's latest register about 300 ps after
+In R19 the timing views put a partition's latest register about 300 ps after
 its clock pin at SS and 180 ps at FF (292.0 and 175.0 ps in the tile, 306.5
 and 187.9 ps in the conditioner), against 364 ps at SS for the tile in R4.
 The partition note ("Partition abstracts and budgets", section "Clock")
@@ -670,7 +670,7 @@ At the top, the spine in the south band carries the clock from the south pin
 to each partition's clock pin and to the top's own regions. The top's
 registers are balanced to the partitions' port registers, with which they
 exchange data, so the top's insertion delay is the spine's delay to a
-partition pin plus the partition's own. In R17 the top's sign-off put the
+partition pin plus the partition's own. In R19 the top's sign-off put the
 mean clock arrival at its registers 439.3 ps after the ``clk`` pin at SS,
 and its SS view put the latest register at 450.1 ps.
 
@@ -682,10 +682,10 @@ Planned size
 
 The planned size of each level is its synthesized netlist, in standard cells
 at SS from the flow's synthesis report. The first two-lane synthesis (R15)
-gave the figures below, and R16 and R17 synthesized the same RTL to the same
+gave the figures below, and R16 and R19 synthesized the same RTL to the same
 figures.
 
-.. list-table:: Synthesis at two lanes (R15 to R17)
+.. list-table:: Synthesis at two lanes (R15 to R19)
    :header-rows: 1
 
    * - Level
@@ -721,7 +721,7 @@ counts the macros and the top's five partition instances as cells, which
 gives the 26,068, 21,171 and 5,651 cells (131,094 in all) quoted for R15.
 
 The split by unit below comes from ``make unit-cells``
-(``scripts/unit_cells.tcl``) on the frozen RTL, in R16's build (R17 synthesized the same netlists). It
+(``scripts/unit_cells.tcl``) on the frozen RTL, in R16's build (R19 synthesized the same netlists). It
 synthesizes a level as the flow does (same Liberty at SS, dont-use cells and
 abc script) but keeps each unit apart so that every unit gets its own
 statistics. The totals then come out 5.5% (tile), 5.8% (conditioner) and
@@ -859,7 +859,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The two-lane RTL is frozen at the RTL of commit ``8eb297f``, which R15, R16 and
-R17 built, with the synthesis above and the outline below (a tile of
+R19 built, with the synthesis above and the outline below (a tile of
 67.176 x 152.82 um, a conditioner of 75.654 x 152.82 um and a die of
 402.30 x 160.92 um). An RTL change from here on needs a reason from a
 report, a review finding or a failing test. Neither run showed a long path
@@ -887,7 +887,7 @@ order of the data flow, with plain channels of about 6 um between them.
 
 .. figure:: ../runs/pictures/srp_top_final.png
 
-   The two-lane block after routing (run R17), north up: the conditioner and
+   The two-lane block after routing (run R19), north up: the conditioner and
    the four tiles outlined in dark red between the top's west and east
    regions, the memories in blue and the power map in purple in the
    north-east corner, the keep-outs in yellow, the partitions' cells in grey
@@ -917,7 +917,7 @@ file). Only the partitions' row count is set by hand, for each lane count in
 west of the east region come out at least 6 um wide. At two lanes the
 synthesis above gives these sizes.
 
-.. list-table:: Two-lane outline (synthesis of R15 to R17)
+.. list-table:: Two-lane outline (synthesis of R15 to R19)
    :header-rows: 1
 
    * - Region
@@ -942,7 +942,7 @@ synthesis above gives these sizes.
      - 402.30 x 160.92 (64,738 um2)
 
 The flow plans channels of 6.372 um, and 10.288 um beside the east region.
-With 556 rows they would be 5.9 um. Placed on the partition grid, R17's top
+With 556 rows they would be 5.9 um. Placed on the partition grid, R19's top
 has channels of 6.14 to 6.55 um and 10.03 um beside the east region, top
 regions of 5.24 um (west) and 8.37 um (east) that start at 52.1%, and a die
 aspect ratio of exactly 2.5, as the floorplan check reports. The
@@ -958,7 +958,7 @@ one gate whose only load is the register). A register that both captures an
 input and drives an output, as in the conditioner's configuration chain,
 stays at its input pin, and its output crosses the partition through
 buffers. The floorplan check fails when any of them is more than 10 um from
-its pin. In R17 the farthest stood 5.7 um from its pin among the tile's 196,
+its pin. In R19 the farthest stood 5.7 um from its pin among the tile's 196,
 5.5 um among the conditioner's 145 and 4.1 um among the top's 67.
 
 Each macro stands flush with an edge of its core, its pins (all on its west
@@ -998,7 +998,7 @@ east side, so both ends of each stream are registered right at the pins.
 Flat timing counts the top's port budgets from the mean clock arrival at
 every level's registers, and most of those are partition registers. That
 mean lies some 20 to 30 ps after the top's own registers (30.6 ps at SS in
-R17), because the top is balanced to the partitions' port registers, which
+R19), because the top is balanced to the partitions' port registers, which
 the port taps clock early. The top's own sign-off counts from its own mean,
 so it gives an input path that much more than flat timing does. The top's
 flow constraints therefore take the difference off every input budget.
@@ -1012,7 +1012,7 @@ Once the tree is built, the clock tree stage measures it from the arrival at
 each partition's clock pin and the top's own registers, keeps it in the
 database and prints both figures. The ECO measures it once more on the
 route stage's extraction and repairs against that figure, because the top's
-own tree comes out earlier after extraction than on the estimate. In R17
+own tree comes out earlier after extraction than on the estimate. In R19
 the margin was 27.0 ps from the views, 15.3 ps on the tree and 25.3 ps
 extracted. An output gains the same difference in flat timing and needs no
 margin.
@@ -1043,7 +1043,7 @@ the write side binds at FF and the read side at SS. The clock tree stage
 sets each macro's clock where the worst hold slack of the two sides, taken
 over SS and FF, is level. It counts the read side 40 ps short at SS and
 25 ps short at FF, because the extracted clock of a far macro came that much
-earlier than the stage's estimate (R15). In R17 this put the leads at 24.5
+earlier than the stage's estimate (R15). In R19 this put the leads at 24.5
 to 67.7 ps at FF and 50.0 to 113.7 ps at SS, figures that rest on the
 macros' typical view and are estimates.
 
@@ -1086,7 +1086,7 @@ steering and seven under the plan at both lane counts.
      - 32,854
      - 16,470
    * - measured by the testbench
-     - 32,847 (R17)
+     - 32,847 (R19)
      - 16,463 (R14)
    * - limit
      - 32,864

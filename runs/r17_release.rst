@@ -1,9 +1,11 @@
-R17: release run of 2.0
-=======================
+R17: first clean run of the two-lane default
+============================================
 
-R17 is the release run of 2.0: one ``make signoff`` from a clean clone of
-commit ``8029584``, in which two lanes had just become the default, with an
-empty ``build/``. It ran at the Makefile's settings (7 threads a flow stage,
+R17 was the first release run of 2.0: one ``make signoff`` from a clean
+clone of commit ``8029584``, in which two lanes had just become the default,
+with an empty ``build/``. Two flow files changed after it (see "After R17"),
+so the release run proper is R19, on the final flow, which gave the same
+layouts again. It ran at the Makefile's settings (7 threads a flow stage,
 the two partitions side by side, 5 jobs a sign-off run) from 01:06:41 to
 02:35:03 UTC, 5,302 s (88 minutes) in all, and the machine also ran the four-lane
 run R18 and a CI check at a lower priority in that time.
@@ -110,18 +112,16 @@ missing or changed).
 After R17
 ---------
 
-The commits after ``8029584`` change documents, records and the power grid
-stage. The power grid now removes row pieces whose rails reach no strap and
-draws the grid again (R18). Run on R17's floorplans of all three levels with
-the new script, the grid stage wrote databases with the same md5 as R17's,
-so a run of the final commit repeats the grid stage and gives the same
-layouts.
+The commits after ``8029584`` change documents, records, the power grid
+stage and the flow's make file. The power grid now removes row pieces whose
+rails reach no strap and draws the grid again (R18). Run on R17's
+floorplans of all three levels with the new script, the grid stage wrote
+databases with the same md5 as R17's. R19 then ran the whole release on the
+final flow.
 
 The hand-off's ``RECORD`` names no run, because ``make signoff`` was
 started without ``RUN``. Given on the command line, ``RUN`` then also
 replaced the flow's own stage command prefix of the same name, so the next
 try (R19) stopped in synthesis with ``/bin/sh: 1: R19: not found``. The
-prefix is now ``STAGE_ENV``. The
-generated documents were written from R17's layouts:
-``make pin-order RUN=R17``, ``make insertion-delays RUN=R17`` and the layout
-picture ``make picture LEVEL=srp_top STAGE=6_final``.
+prefix is now ``STAGE_ENV``. The generated documents were first written
+from R17's layouts and then again from R19's, which are the same.

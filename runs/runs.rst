@@ -493,7 +493,7 @@ macros excluded.
      - 953
    * - R17
      - ``srp_tile``
-     - release 2.0, clean ``make signoff``, SIGNOFF PASS, layout identical to R16
+     - first clean ``make signoff`` at two lanes, SIGNOFF PASS, layout identical to R16
      - +27.7
      - 0
      - +8.6 (FF)
@@ -502,7 +502,7 @@ macros excluded.
      - 4,458
    * - R17
      - ``srp_cond``
-     - release 2.0, clean ``make signoff``, SIGNOFF PASS, layout identical to R16
+     - first clean ``make signoff`` at two lanes, SIGNOFF PASS, layout identical to R16
      - +14.9
      - 0
      - +8.7 (FF)
@@ -511,7 +511,7 @@ macros excluded.
      - 3,496
    * - R17
      - ``srp_top``
-     - release 2.0, clean ``make signoff``, SIGNOFF PASS, flat timing met, layout identical to R16
+     - first clean ``make signoff`` at two lanes, SIGNOFF PASS, flat timing met, layout identical to R16
      - +39.4
      - 0
      - +7.9 (FF)
@@ -545,6 +545,33 @@ macros excluded.
      - 0
      - not judged
      - not taken
+   * - R19
+     - ``srp_tile``
+     - release 2.0 on the final flow, ``make signoff RUN=R19``, SIGNOFF PASS, layout identical to R17
+     - +27.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,458
+   * - R19
+     - ``srp_cond``
+     - release 2.0 on the final flow, SIGNOFF PASS, layout identical to R17
+     - +14.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,496
+   * - R19
+     - ``srp_top``
+     - release 2.0 on the final flow, SIGNOFF PASS, flat timing met, hand-off check passed
+     - +39.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 953
 
 Records
 -------
@@ -582,8 +609,11 @@ Records
 - ``r16_two_lane_closure.rst``: the two-lane hold misses by class, the
   memory clock windows, the boundary hold budgets, the scan order by clock
   net, the ECO's routes in sessions of their own, and R16.
-- ``r17_release.rst``: release 2.0's ``make signoff`` from a clean clone,
-  its time line and verdicts, and its layouts against R16's.
+- ``r17_release.rst``: the first ``make signoff`` of the two-lane default
+  from a clean clone, its time line and verdicts, and its layouts against
+  R16's.
 - ``r18_four_lanes.rst``: the four-lane configuration on the release flow
   through global routing, and the power grid's repair of row pieces that no
   strap reaches.
+- ``r19_release.rst``: the release run of 2.0 on the final flow, with the
+  lock compared, its time line and verdicts, and its layouts against R17's.

@@ -10,27 +10,26 @@ The block is a top level with one conditioner partition, four placements of a
 steering tile partition, nine SRAMs, memory BIST and scan. Each tile has two
 multiply lanes, so a window takes 32,768 cycles.
 
-![The block after routing (release run R17), north up: the conditioner and the four tiles outlined in dark red between the top's west and east regions, the memories in blue, the power map in purple, keep-outs in yellow, the partitions' cells in grey and the top's own in green](runs/pictures/srp_top_final.png)
+![The block after routing (release run R19), north up: the conditioner and the four tiles outlined in dark red between the top's west and east regions, the memories in blue, the power map in purple, keep-outs in yellow, the partitions' cells in grey and the top's own in green](runs/pictures/srp_top_final.png)
 
-This is release 2.0. Its release run, R17, was one `make signoff` from a
-clean clone of commit `8029584` with an empty `build/`, and took 88 minutes
-(record "R17: release run of 2.0" in `runs/`). It ends **SIGNOFF PASS** at
-`srp_tile`, `srp_cond` and `srp_top`, meets flat timing at SS and FF in
-every mode, passes every project check, and delivered the hand-off views
-with their check passing. Its final databases are identical to those of the
-closure run R16. The commits after `8029584` change documents and records,
-and add the power grid's repair of row pieces that no strap reaches, which
-four lanes need and which left every two-lane grid database identical
-(md5).
+This is release 2.0. Its release run, R19, was one `make signoff RUN=R19`
+from a clean clone of commit `860092c` with an empty `build/`, and took 90
+minutes (record "R19: release run of 2.0" in `runs/`). It ends **SIGNOFF
+PASS** at `srp_tile`, `srp_cond` and `srp_top` with the lock compared,
+meets flat timing at SS and FF in every mode, passes every project check,
+and delivered the hand-off views with their check passing. Its final
+databases are identical to those of the first clean run R17 and of the
+closure run R16. The commits after `860092c` change only documents, records
+and the `budgets` target, which `make signoff` does not run.
 
 ## Targets
 
-From run R17, release 2.0. Timing is read from each level's whole sign-off
-run, with extracted parasitics and 5% OCV, and the testbench figures from
-the bench of those runs. Flat timing and the other own checks ran on R17's
-final layouts.
+From run R19, release 2.0 (commit `860092c`). Timing is read from each
+level's whole sign-off run, with extracted parasitics and 5% OCV, and the
+testbench figures from the bench of those runs. Flat timing and the other
+own checks ran on R19's final layouts.
 
-| Target | Specification | R17 |
+| Target | Specification | R19 |
 |---|---|---|
 | Sign-off of each level | SIGNOFF PASS | tile, conditioner and top PASS |
 | Setup at SS, each level | 889 ps, no negative slack in any mode | tile +27.7 ps, conditioner +14.9 ps, top +39.4 ps |
@@ -110,9 +109,9 @@ Other targets:
     make signoff                       every level to GDS, a whole sign-off run of each, the own checks and the hand-off
     make layouts                       every level to GDS, with every level's abstract and timing views
     make handoff                       the hand-off views in build/handoff, checked against what flat timing read
-    make pin-order RUN=R17             the pin order document from the final layouts
-    make insertion-delays RUN=R17      the insertion delay table from the timing views
-    make budgets RUN=R17               the partitions' boundary timing from the timing views
+    make pin-order RUN=R19             the pin order document from the final layouts
+    make insertion-delays RUN=R19      the insertion delay table from the timing views
+    make budgets RUN=R19               the partitions' boundary timing from the timing views
     make unit-cells                    cells and area of each level by unit
     make final-checks                  the project's own checks on the final layouts
     make place LEVEL=srp_cond          flow of one level up to placement
