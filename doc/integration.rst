@@ -199,8 +199,8 @@ Reset and test controls
 -----------------------
 
 ``rst_n`` is active low and asynchronous at the pin, and a two-flop
-synchronizer in the south band takes it in. It must stay low for at least 4
-cycles of ``clk``, the specification's minimum reset length, which covers the
+synchronizer in the south band takes it in. It must stay low for at least four
+periods of ``clk``, the specification's minimum reset length, which covers the
 synchronizer with margin. The pin is bounded to one functional period
 (889 ps) from the chip's driver and has no hold check. In R19 the bound is
 met by 847.7 ps at SS. The ports close within 3 cycles of ``rst_n`` falling.

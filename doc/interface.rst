@@ -167,7 +167,7 @@ right-hand sides use the values from before the step. ``A`` is
 
 ``u`` stays below 2^33, so 35-bit signed registers hold it with margin.
 
-The CORDIC angle is within 4 units (of 65,536 a turn) of the true angle of
+The CORDIC angle is within 5 units (of 65,536 a turn) of the true angle of
 ``p`` whenever ``|p|`` is at least 2^14, against a table step of 64 units. A
 full-scale coefficient (magnitude near 32,767) keeps ``|p|`` above 2^15 for
 every sample but zero. With small coefficients the error grows (about 34
@@ -299,13 +299,16 @@ speeds 0 to 3, and 8 the power map.
 Reports leave in this order. Window reports leave in window order, each in a
 fixed cycle after its window's last sample, while ``out_ready`` is high. An
 error report waits in a register of its own and leaves in a cycle in which no
-window report is ready to go. If a second error is found while one waits, only
-the count of lost errors is raised. The count is written into the next report
-of either kind that moves onto ``out_data`` and is then cleared. An error lost
-in the very cycle in which a report moves onto ``out_data`` is counted in the
-report after it. For example, two errors on consecutive beats while
-``out_ready`` is low give one error report, and either it or the next window
-report carries a count of 1, depending on which reaches ``out_data`` first.
+window report is ready to go. A window report due in a later cycle does not
+hold it back. The error register is free again once its report moves onto
+``out_data``. If a second error is found while one waits, only the count of
+lost errors is raised. The count is written into the next report of either
+kind that moves onto ``out_data`` and is then cleared. An error lost in the
+very cycle in which a report moves onto ``out_data`` is counted in the report
+after it. For example, two errors on consecutive beats while a report waits on
+``out_data`` with ``out_ready`` low give one error report, and either it or
+the next window report carries a count of 1, depending on which reaches
+``out_data`` first.
 
 Latency and rate
 ----------------
@@ -364,8 +367,9 @@ steered. The reports of back-to-back windows therefore come exactly ``P``
 apart. ``in_ready`` is low while a last sample would come before ``T + P``.
 For example, at two lanes a last sample offered at ``T`` + 32,767 is
 transferred at ``T`` + 32,768, and one offered at ``T`` + 32,768 is
-transferred at once. ``in_ready`` also falls for a few cycles after any
-sample of channel 31, bin 62, until the input buffer is empty.
+transferred at once. This holds after any sample of channel 31, bin 62, in a
+window or not, and whatever beat follows it. ``in_ready`` also stays low until
+the input buffer is empty.
 
 Back-pressure
 -------------
@@ -388,7 +392,8 @@ Sequence errors
 ---------------
 
 The block checks every beat against the order above. The check runs first on
-every beat, including configuration packets.
+every beat, including configuration packets. A packet held at the head is
+checked when it moves on.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +495,7 @@ Reset
 -----
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside. It must stay
-low for at least 4 cycles of ``clk``. The logic behind the ports is reset
+low for at least four periods of ``clk``. The logic behind the ports is reset
 after the ports are closed, and the ports open only once all of it has left
 reset, so no port takes a transfer while the logic behind it is in reset.
 
@@ -501,13 +506,14 @@ high again as edge 0 of the release. ``in_ready`` stays low through edge 7
 and is high after edge 8 (unless a rule below holds it), so the first beat
 can be taken at edge 9, and it is taken normally.
 
-A reset drops everything in flight. A window in progress is lost without an
-error report, and a report that has not been transferred by edge 3 of the
-reset is dropped (one transferred by then has been delivered). A beat can
-still be transferred at edges 0 to 3. A sample taken then has no effect. A
-configuration packet taken then may or may not take effect, which matters
-only for a delay packet that completes a row, because the delay tables keep
-their contents through reset.
+A reset drops the windows and reports in flight. A window in progress is lost
+without an error report, and a report that has not been transferred by edge 3
+of the reset is dropped (one transferred by then has been delivered). A beat
+can still be transferred at edges 0 to 3. A sample taken then has no effect. A
+configuration packet taken at edge -1, at edges 0 to 3, or still waiting in
+the input buffer at edge 0 may or may not take effect, and every other one
+has. This matters only for a delay packet that completes a row, because the
+delay tables keep their contents through reset.
 
 Reset clears every control state and the configuration registers, which
 return to the values in the table above. It does not clear the memories.
