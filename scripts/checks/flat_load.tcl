@@ -90,6 +90,35 @@ proc check_annotation {} {
   }
 }
 
+# Cell libraries of a corner, with the clock gates opened by their test enable
+# The kit gives each ICG's CLK to GCLK fall arc the condition
+# "(ENA) + (!ENA * SE)". With SE held at 1 in shift, OpenSTA then passes no
+# clock edge through the gate and every gated register is unclocked. The
+# sequential libraries are read from a copy without that condition, which
+# changes nothing while SE is 0.
+proc flat_cell_libs {corner} {
+  global build_root
+  set pattern {(timing_type : combinational_fall;)\s*\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set files {}
+  foreach lib [cell_libs $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      if {![regsub -all $pattern $text {\1} text]} {
+        flat_fail "$lib has no clock gate arc on the test enable"
+      }
+      set lib $build_root/checks/flat/lib/[file tail $lib]
+      file mkdir [file dirname $lib]
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+    lappend files $lib
+  }
+  return $files
+}
+
 proc flat_load {mode} {
   global signoff_dir variant flat_levels partition_instances flat_corners memory_libs lib_dir
   flat_inputs
@@ -97,7 +126,7 @@ proc flat_load {mode} {
   # Views of both corners. The memories have only a typical view.
   define_corners {*}[dict keys $flat_corners]
   foreach corner [dict keys $flat_corners] {
-    foreach lib [cell_libs $corner] {
+    foreach lib [flat_cell_libs $corner] {
       read_liberty -corner $corner $lib
     }
     foreach memory $memory_libs {

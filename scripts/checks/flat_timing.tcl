@@ -43,4 +43,41 @@ foreach corner {slow fast} {
     }
   }
 }
+
+# Registers that no clock edge reaches
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || [string match -nocase *inf $arrival]} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+if {[llength $unclocked]} {
+  puts "$mode unclocked: FAIL [llength $unclocked] register clock pins, [lindex $unclocked 0] first"
+  incr problems
+} else {
+  puts "$mode unclocked: none"
+}
+
+# Endpoints without a constraint
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set lines [split [string trim [sta::redirect_string_end]] "\n"]
+set count 0
+if {[llength $lines]} {
+  if {![regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} [lindex $lines 0] -> count]
+      || $count != [llength $lines] - 1} {
+    puts "$mode unconstrained: FAIL check_setup printed [lindex $lines 0]"
+    incr problems
+  } else {
+    puts "$mode unconstrained: FAIL $count endpoints, [string trim [lindex $lines 1]] first"
+    incr problems
+  }
+} else {
+  puts "$mode unconstrained: none"
+}
+
 exit [expr {$problems > 0}]
