@@ -338,7 +338,7 @@ at every level, because the worst hold path at each corner is the same in
 both modes, a functional path into a flop's D input or into a memory, and
 no scan hop comes closer:
 
-.. list-table:: ``shift`` mode in R19 (ps)
+.. list-table:: ``shift`` mode in R20 (ps)
    :header-rows: 1
 
    * - Level
@@ -358,15 +358,20 @@ no scan hop comes closer:
      - +8.6
      - +43.6
    * - flat, across the levels
-     - met, no figure kept
+     - +847.7
      - +7.9
-     - +45.6
+     - +37.7
 
 The figures of each level are from its sign-off run, and the top's setup is
 that of its clock group (the ``rst_n`` bound has +847.7 ps in every mode).
-Flat timing's worst hold in ``shift`` at FF is at a data input of the power
-map (``u_ram_map.g_ram.u_macro/wd_in[22]``), as in ``func``, and so rests on
-the memory's typical hold figure.
+The flat setup figure is that bound. Flat timing clocks every register in
+``shift``, the gated ones too, because it reads the kit's clock gates
+without the arc condition that stops the clock while their test enable is
+high. Its worst hold at FF is at a data input of the power map
+(``u_ram_map.g_ram.u_macro/wd_in[22]``), as in ``func``, and so rests on the
+memory's typical hold figure. The scan hops between the levels have
++27.0 ps at FF into a partition's ``scan_in`` and +109.6 ps out of a
+partition's ``scan_out``.
 
 Limits of the scan test
 ~~~~~~~~~~~~~~~~~~~~~~~

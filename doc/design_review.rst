@@ -457,8 +457,9 @@ The release run of 2.0 (R19) gave the same layouts and every figure again.
        The chains run through one clock net after another, since hops
        between clock branches were what needed the buffers.
      - Hold buffers by class in the R16 record (scan hops: tile 5,059 to
-       888, conditioner 4,265 to 90), flat hold in ``shift`` (+7.9 ps) and
-       the tile's routing, with no overflow (R16).
+       888, conditioner 4,265 to 90) and the tile's routing, with no
+       overflow (R16), and flat hold in ``shift`` with every register
+       clocked (+7.9 ps at FF, +27.0 ps at the hops into a partition, R20).
    * - G4
      - The tile's port skew is 39.8 ps against 44.5, where four lanes had
        29.1 ps.

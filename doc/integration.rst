@@ -342,7 +342,13 @@ For the chip's own timing the block is ``srp_top.lef`` with
 ``srp_top_<corner>.lib``. For timing across the block's levels, read the
 three netlists, link ``srp_top``, and annotate each level's SPEF on its
 instances. OpenSTA keeps one set of parasitics a corner, so the block's own
-flat timing merges the SPEF files into one. The kit has one extraction
+flat timing merges the SPEF files into one. In ``shift`` the SDC holds
+``test_mode``, the clock gates' test enable, at 1. The kit gives the ICG's
+CLK to GCLK fall arc the condition ``(ENA) + (!ENA * SE)``, and with SE held
+at 1 OpenSTA passes no clock edge through the gate. The block's flat timing
+therefore reads the sequential libraries without that condition, and a
+chip's timing of ``shift`` must do the same, or the gated registers are
+left unclocked. The kit has one extraction
 corner, so the three SPEF files of a level hold the same parasitics (one
 checksum a level in R19's hand-off).
 

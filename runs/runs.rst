@@ -572,6 +572,33 @@ macros excluded.
      - 0
      - 0
      - 953
+   * - R20
+     - ``srp_tile``
+     - ``make signoff RUN=R20`` on the mended flat check, SIGNOFF PASS, figures as R19
+     - +27.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,458
+   * - R20
+     - ``srp_cond``
+     - SIGNOFF PASS, figures as R19
+     - +14.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,496
+   * - R20
+     - ``srp_top``
+     - SIGNOFF PASS, flat timing met with every register clocked in ``shift``, hand-off check passed
+     - +39.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 953
 
 Records
 -------
@@ -617,3 +644,5 @@ Records
   strap reaches.
 - ``r19_release.rst``: the release run of 2.0 on the final flow, with the
   lock compared, its time line and verdicts, and its layouts against R17's.
+- ``r20_flat_shift.rst``: the clock gates that flat timing in ``shift`` left
+  closed, the mended check before and after, and R20.

@@ -10,31 +10,34 @@ The block is a top level with one conditioner partition, four placements of a
 steering tile partition, nine SRAMs, memory BIST and scan. Each tile has two
 multiply lanes, so a window takes 32,768 cycles.
 
-![The block after routing (release run R19), north up: the conditioner and the four tiles outlined in dark red between the top's west and east regions, the memories in blue, the power map in purple, keep-outs in yellow, the partitions' cells in grey and the top's own in green](runs/pictures/srp_top_final.png)
+![The block after routing (run R20, which draws the same picture as the release run R19), north up: the conditioner and the four tiles outlined in dark red between the top's west and east regions, the memories in blue, the power map in purple, keep-outs in yellow, the partitions' cells in grey and the top's own in green](runs/pictures/srp_top_final.png)
 
-This is release 2.0. Its release run, R19, was one `make signoff RUN=R19`
-from a clean clone of commit `860092c` with an empty `build/`, and took 90
-minutes (record "R19: release run of 2.0" in `runs/`). It ends **SIGNOFF
-PASS** at `srp_tile`, `srp_cond` and `srp_top` with the lock compared,
-meets flat timing at SS and FF in every mode, passes every project check,
-and delivered the hand-off views with their check passing. Its final
-databases are identical to those of the first clean run R17 and of the
-closure run R16. The commits after `860092c` change only documents, records
-and the `budgets` target, which `make signoff` does not run.
+This is release 2.0. Its latest run, R20, was one `make signoff RUN=R20`
+from a clean clone of commit `e7e263d` with an empty `build/` (record "R20:
+flat timing in scan shift with every register clocked" in `runs/`). It ends
+**SIGNOFF PASS** at `srp_tile`, `srp_cond` and `srp_top` with the lock
+compared, meets flat timing at SS and FF in every mode with every register
+clocked, passes every project check, and delivered the hand-off views with
+their check passing. It built its layouts with the flow of the
+release run R19 ("R19: release run of 2.0"), from commit `860092c`, and
+every figure of its sign-off runs equals R19's. The
+commits between the two add the `budgets` target and change documents and
+flat timing's check, and the commits after `e7e263d` change only documents
+and records.
 
 ## Targets
 
-From run R19, release 2.0 (commit `860092c`). Timing is read from each
-level's whole sign-off run, with extracted parasitics and 5% OCV, and the
-testbench figures from the bench of those runs. Flat timing and the other
-own checks ran on R19's final layouts.
+From run R20 (commit `e7e263d`). Timing is read from each level's whole
+sign-off run, with extracted parasitics and 5% OCV, and the testbench
+figures from the bench of those runs. Flat timing and the other own checks
+ran on R20's final layouts.
 
-| Target | Specification | R19 |
+| Target | Specification | R20 |
 |---|---|---|
 | Sign-off of each level | SIGNOFF PASS | tile, conditioner and top PASS |
 | Setup at SS, each level | 889 ps, no negative slack in any mode | tile +27.7 ps, conditioner +14.9 ps, top +39.4 ps |
 | Hold, each level | no violation at any corner | tile +8.6 ps, conditioner +8.7 ps, top +7.9 ps at FF; +43.6, +25.9 and +37.6 ps at SS |
-| Flat timing across the levels | no violation in any mode at SS and FF | setup +8.8 ps, hold +7.9 ps at FF and +37.7 ps at SS in `func` and `bist`; `shift` hold +7.9 ps at FF |
+| Flat timing across the levels | no violation in any mode at SS and FF | setup +8.8 ps, hold +7.9 ps at FF and +37.7 ps at SS in `func` and `bist`; `shift` hold +7.9 ps at FF and +37.7 ps at SS, with every register clocked and no unconstrained endpoint |
 | Skew between clock levels | | 46.7 ps at SS, 23.3 ps at FF |
 | Port register skew | within 44.5 ps of the mean (5%) | tile 40.4 ps, conditioner 25.7 ps, top 16.0 ps |
 | Window throughput | at most 56,250 cycles, and at most 65,536/lanes | 32,768 cycles |
